@@ -114,7 +114,7 @@ read returns the whole word. Bits without a field read 0 and ignore writes.
 
 The fabric registers answer with no wait state. A bunch-domain access crosses
 the register bridge, so the data phase has wait states until the bunch side
-has answered, typically 10 to 14 ``hclk`` cycles. ERROR is the two-cycle
+has answered and the acknowledge has come back through its synchronizer. ERROR is the two-cycle
 response: ``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high. A
 transfer answered with ERROR changes nothing. These transfers get ERROR:
 
@@ -155,8 +155,8 @@ others are in the bunch domain.
      - ``COMMIT``
      - RW
      - 0
-     - Write [0] = 1 to commit the staged settings. Reads [0] as
-       ``commit_busy``
+     - Write [0] = 1 to commit the staged settings. A write with [0] = 0
+       does nothing. Reads [0] as ``commit_busy``
    * - 0x044
      - ``STATUS``
      - RO
@@ -254,6 +254,10 @@ others are in the bunch domain.
      - RW
      - 0 after the clear
      - [7:0] classes of slots 4b to 4b + 3, two bits each, slot 4b in [1:0]
+
+``STATUS.ready`` reads 1 whenever ``STATUS`` can be read, because the bunch
+domain answers ERROR until its clear has ended. Poll
+``FABRIC_STATUS.bunch_ready`` to wait for the end of a bunch reset.
 
 ``SERVO_SUM_LO`` and ``SERVO_SUM_HI`` are read separately, so a turn can
 close between the two reads. Read ``HI``, ``LO`` and ``HI`` again, and repeat

@@ -49,8 +49,10 @@ Noise generator
    A 31-bit PRBS-31 register ``S`` with the polynomial x^31 + x^28 + 1. One
    step computes ``b = S[30] xor S[27]`` and sets ``S = {S[29:0], b}``. For
    each gated slot the register advances 32 steps in one clock, and the
-   history bit is ``S[0]`` after the 32nd step. The seed is ``S`` itself. A
-   zero seed gives zero bits forever.
+   history bit is ``S[0]`` after the 32nd step. After the bunch reset ``S``
+   is 1, the reset value of ``PRBS_SEED``. A committed seed is loaded into
+   ``S`` when the marked slot reaches the generator, and that slot's bit
+   comes from the new seed. A zero seed gives zero bits forever.
 
 History
    Each slot has a 32-bit word ``H``. A gated slot sets
@@ -150,7 +152,9 @@ through every stage. Each unit loads its staged settings when the marked slot
 reaches it, so every slot from slot 0 of that turn on sees the new set in
 every unit, and every slot before it the old set. The mark survives a relock.
 A commit that arrives after the noise pipeline has started slot 0 waits for
-the next turn.
+the next turn. The noise pipeline starts no slot 0 before the timer is locked
+and the memory clear has ended, so a commit made earlier stays pending, with
+``commit_busy`` at 1, until the first slot 0 after the first turn marker.
 
 From the write of ``COMMIT`` until the limiter has loaded, ``STATUS.commit_busy``
 is 1, and a write to any staging register or to ``COMMIT`` completes with an
@@ -176,8 +180,8 @@ Emittance servo
 The servo watches the incoming samples, before the delay line. It adds
 ``position^2`` of every valid sample whose noise is available, whose tag
 matches its noise slot and whose class is ``SERVO_CONTROL.class``. The sum of
-a turn closes when the sample of slot 0 of the next turn enters the delay
-line, and ``SERVO_SUM`` then shows it.
+a turn closes when slot 0 of the next turn enters the delay line, with or
+without a sample, and ``SERVO_SUM`` then shows it.
 
 If ``SERVO_CONTROL.enable`` is 1 when a turn closes, the servo computes a new
 amplitude from the currently applied amplitude ``A`` of the servo class::
@@ -191,6 +195,10 @@ pipeline, which is the start of the turn after next from the closed turn. A
 commit that loads the amplitude of the servo class at that boundary wins: it
 applies the written value and discards the pending result. A commit that does
 not load it leaves the trim in place. The servo settings are not staged.
+
+A committed amplitude of 0 discards a pending trim, but an enabled servo
+computes its next trim from 0 and can raise the amplitude again one turn
+later. To stop the excitation, clear ``SERVO_CONTROL.enable`` as well.
 
 Memories and their clear
 ------------------------

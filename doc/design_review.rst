@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and got only the requirements and the plan, and every later change of the
+architecture gets the same review. Each fault below was shown with a
+concrete failing case. Rows R1 to R11 come from the review of the plan and
+rows S1 to S6 from the second review, and the fixes are those that
+*Cocoa-EXC specification* and *Cocoa-EXC interface* now state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R1
+     - The limiter loop (index, gain select, 17x16 multiply with
+       saturation, square and merge) needs 22 to 24 ns of cells at the slow
+       corner, while one slot leaves about 22 ns for cells and wires after
+       the flop, uncertainty and OCV.
+     - High
+     - The 32 products of ``x`` with every gain table entry are formed one
+       clock ahead of the loop, which becomes two single-clock stages with
+       no timing exception.
+     - Placed timing of both revisions in the trial netlist, each loop stage
+       with at least 0.3 ns of slack. Setup in sign-off. ``+test=workload``
+       for one kick every two clocks.
+   * - R2
+     - A write to ``T[7]`` while the index is 7, one clock before the loop
+       registers load, mixes old and new bits into ``y`` and ``P``, and the
+       error stays in ``P`` for about 2^k kicks.
+     - High
+     - The gain table, ``k`` and ``s`` are staged with the other settings
+       and applied at a turn boundary. The products use the applied table.
+     - Bench run (name to follow) that rewrites the gain table, ``k`` and
+       ``s`` during traffic in every phase and checks every kick against the
+       reference model.
+   * - R3
+     - With ``k`` = 4 and ``P`` held as sum 8 and carry 8, the model gives
+       16 - 1 = 15, but shifting the two vectors apart gives 16. The index
+       and the next kicks then differ from the model.
+     - High
+     - The leak is taken from the resolved sum that stage A forms for the
+       index, as one row ``~(P >> k) + 1``.
+     - Bench run (name to follow) with the directed case ``k`` = 4,
+       ``P`` = 16, and random limiter runs at extreme ``k``, ``s`` and
+       kicks against the reference model.
+   * - R4
+     - The SRAMs were never initialized. The first read of a gated slot is
+       X in four-state simulation and makes every later kick X. In silicon
+       the first 31 turns of noise depend on the power-up contents.
+     - High
+     - After the bunch reset the block clears every history word and sets
+       every class to off. Noise is zero and every bunch-domain access gets
+       ERROR until the clear ends (see S5). The model starts cleared.
+     - Gate-level runs from random memory contents. Bench run (name to
+       follow) with a mask access in the first cycle after the clear.
+   * - R5
+     - With the noise keyed to the delayed slot, at delay 15 the servo sums
+       slots 1007 to 1106 for a train at 1000 to 1099, and a change of delay
+       at the turn marker replays or drops up to 15 slots and gives some
+       slots two PRBS bits in one turn.
+     - High
+     - The noise pipeline runs a fixed 8 slots ahead of the incoming
+       samples. Noise, slot number and class travel with the kick through
+       the delay line. A change of delay flushes the line once.
+     - Bench run (name to follow) changing the delay 0 to 15 to 0 during
+       traffic. Servo run with a servo-class train at delay 15.
+   * - R6
+     - An early turn marker while the count expects 3560 gives slots 1 to 3
+       the noise of slots 3561 to 3563. A late marker re-reads history words
+       whose write-back is pending and loses a PRBS bit.
+     - High
+     - Each noise value carries its slot number, and the limiter uses it
+       only if the sample's tag matches. A relock flushes the noise stages
+       and skips their write-back, and a relock to the other clock of the
+       slot drops the samples in flight.
+     - Bench runs (names to follow) with an early, a late and a
+       phase-shifted turn marker during traffic.
+   * - R7
+     - ``hresetn`` asserted after the bunch side sampled a request lets it
+       write reset values or a mix of bits. A short ``bunch_rst_n`` with the
+       request still high lets a write land after the manager got ERROR.
+     - High
+     - The bridge's address and data registers have no reset. After its own
+       reset the bunch side takes a request only once it has seen it low. A
+       transfer answered with ERROR never lands, and the interface lists
+       which writes in flight land.
+     - Bench runs (names to follow) asserting each reset alone at its
+       minimum length in every cycle of a bridge transfer, then an access in
+       the first cycle after the reset.
+   * - R8
+     - With the limiter flattened, the cones of ``y`` and ``P`` hold 1,500
+       to 2,500 cells, so a copy exceeds the ECO's 400 instances and their
+       equivalence proof is likely undecided.
+     - Medium
+     - The base keeps ``x``, ``f``, ``n`` and the selected product as named
+       cut points, so the ECO's cones end there.
+     - ECO trial on the trial netlist (instance count, placed timing and
+       equivalence of the patched netlist to the patched RTL). ECO sign-off.
+   * - R9
+     - At 0.22 mm2 of cells the core is 4.92 mm long, and a south row
+       starting at 2.1 mm ends about 0.1 mm past the east edge.
+     - Medium
+     - Both rows are placed from the east core edge westward, the filter
+       region takes what is left, and the channel is the core height less
+       863 um.
+     - Floorplan script and the floorplan check in CI.
+   * - R10
+     - Port 0's clock, chip select, write enable and address pins lie
+       within 185 um of the data edge on the macro's west side, inside the
+       blocked gaps, and carry a 0.04 ns slew limit that no cell meets.
+     - Medium
+     - The channel end of each gap stays placeable. The pins are listed as
+       macro pins held to the constraints' own limit, and the flow reads a
+       run-time view without the 0.04 ns limit.
+     - Electrical and placement checks in sign-off.
+   * - R11
+     - The servo's new amplitude reached the pipeline at a different slot
+       for each delay, so no single model matched.
+     - Medium
+     - The trim applies from the turn after next, through the turn-boundary
+       update.
+     - Servo bench run (name to follow) over four turns at delays 0 and 15.
+   * - S1
+     - Class 1 is staged at 1000 and the servo has trimmed it to 3000. A
+       commit of a new delay alone reloads 1000. A later commit of amplitude
+       0 is then undone in the following turn by a servo result computed
+       from the old amplitude.
+     - High
+     - A commit loads a class amplitude only if software wrote it since the
+       previous commit. When it loads the servo class's amplitude, the
+       written value wins and any pending servo result is discarded.
+     - Bench run (name to follow) with a servo trim followed by a
+       delay-only commit, and a commit of amplitude 0 with a servo result
+       pending.
+   * - S2
+     - At a look-ahead of 8 slots and delay 15, a commit arriving five slots
+       after the noise units passed slot 0 loads only the delay line and the
+       limiter, so one turn mixes old noise settings with new limiter
+       settings. A staging write in that window reaches the limiter
+       uncommitted.
+     - High
+     - The commit is sampled once, where slot 0 enters the noise pipeline,
+       and an apply mark carries the decision to every unit, also through a
+       relock. From the commit until the limiter has loaded, writes to the
+       staging registers and to ``COMMIT`` get ERROR.
+     - Bench run (name to follow) committing in every slot around the turn
+       boundary at delay 15, with and without a relock, and writing the
+       staging registers while ``commit_busy`` is 1.
+   * - S3
+     - With ``k`` = 20 the 48-bit power sum settles near 2^50, wraps after
+       about 302,000 kicks (7.5 ms), and the index falls from 31 to 0, so
+       the limiter reopens.
+     - High
+     - ``k`` is held to 0 to 17, and a larger written value is stored as
+       17. A full-scale kick then settles the sum near 2^47.
+     - Bench run (name to follow) that writes ``k`` above 17 and reads 17,
+       and a model run with full-scale kicks at ``k`` = 17.
+   * - S4
+     - An AHB write in the first cycle after ``hresetn`` ends is lost with an
+       OKAY response, because a reset synchronizer held the front end in
+       reset for two more edges.
+     - High
+     - The ``hclk`` logic is reset directly by ``hresetn``, whose release is
+       synchronous to ``hclk``, and its recovery and removal are timed like
+       the bus inputs.
+     - Bench run (name to follow) with a write and a read in the first cycle
+       after ``hresetn``. Recovery and removal in sign-off.
+   * - S5
+     - A mask access during the memory clear was specified both to wait and
+       to get ERROR, so the RTL and the testbench could differ.
+     - Medium
+     - Every bunch-domain access, the mask included, gets ERROR until the
+       clear has ended. ``FABRIC_STATUS.bunch_ready`` shows when it has.
+     - Bench run (name to follow) with mask and register accesses during
+       the clear and in the first cycle after it.
+   * - S6
+     - After a bunch reset the slot phase was locked only by the turn marker,
+       so feedback kicks arriving on the other clock of the slot could be
+       dropped until the first turn marker.
+     - High
+     - Until the first turn marker the slot timer takes the phase from
+       ``filter_valid`` and passes every kick with zero noise.
+     - Bench run (name to follow) with traffic from the end of the bunch
+       reset, samples on either clock of the slot and a late first turn
+       marker, checking that every kick leaves.
