@@ -111,6 +111,10 @@ The subordinate takes a transfer when ``ahb_hsel``, ``ahb_hready`` and
 OKAY. Transfers of 8, 16 and 32 bits are accepted, aligned to their size. A
 write changes only the byte lanes that its size and address select, and a
 read returns the whole word. Bits without a field read 0 and ignore writes.
+A write to a read-only register completes with OKAY and changes nothing. A
+mask write that leaves out byte lane 0 completes with OKAY and makes no SRAM
+access. A class write marks its amplitude as written only if it covers byte
+lane 0 or 1. A counter that is cleared in the clock of an event reads 1.
 
 The fabric registers answer with no wait state. A bunch-domain access crosses
 the register bridge, so the data phase has wait states until the bunch side
@@ -148,9 +152,10 @@ others are in the bunch domain.
    * - 0x004
      - ``FABRIC_STATUS``
      - RO, fabric
-     - 0
+     - 0 during a bunch reset
      - [0] ``bunch_ready``: the bunch domain is out of reset and its
-       memories are cleared, as seen from ``hclk``
+       memories are cleared, as seen through a synchronizer on ``hclk``.
+       ``hresetn`` alone does not clear it
    * - 0x040
      - ``COMMIT``
      - RW
@@ -301,9 +306,9 @@ Transfers in flight when a reset asserts
    reset too. A write that the bunch side had already taken from the bridge
    lands whole. One that it had not taken never lands. No write lands in
    part, because the bridge's address and data registers have no reset and
-   do not change during the reset. After ``hresetn`` ends, the front end
-   starts no new bridge transfer until the bunch side has returned its
-   acknowledge to 0.
+   do not change during the reset, and the bunch side copies a request when
+   it takes it. After ``hresetn`` ends, the next transfer may start while a
+   taken one is still in the bunch domain, and it is served after it.
 
    Both together: nothing lands.
 

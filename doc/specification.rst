@@ -122,11 +122,16 @@ the timer. A relock
 - restarts the noise pipeline as after the first lock, and
 - if the phase moved, drops the samples in the delay line and the limiter.
 
+A discarded slot has drawn its PRBS bit if it was gated, and the bit is not
+taken back. The sample that causes a relock gets no noise and is not counted
+as a tag mismatch. A relock to count 0 also closes the servo's turn.
+
 After a lock or relock at count 0, slots 0 to ``LOOKAHEAD`` - 1 of that turn
 get no noise processing: no PRBS bit, no history update and zero noise. The
 noise pipeline starts at slot ``LOOKAHEAD``. After a relock that keeps the
 count, it starts at the first look-ahead slot whose number is a multiple of
-four, because the mask SRAM is read once for each group of four slots.
+four, because the mask SRAM is read once for each group of four slots. The
+same holds when the memory clear ends while the timer is locked.
 
 Tag check
 ~~~~~~~~~
@@ -152,7 +157,9 @@ through every stage. Each unit loads its staged settings when the marked slot
 reaches it, so every slot from slot 0 of that turn on sees the new set in
 every unit, and every slot before it the old set. The mark survives a relock.
 A commit that arrives after the noise pipeline has started slot 0 waits for
-the next turn. The noise pipeline starts no slot 0 before the timer is locked
+the next turn, and so does a commit in a turn whose slot 0 the pipeline never
+starts, such as the turn of a relock to 0. The noise pipeline starts no slot 0
+before the timer is locked
 and the memory clear has ended, so a commit made earlier stays pending, with
 ``commit_busy`` at 1, until the first slot 0 after the first turn marker.
 
