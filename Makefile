@@ -1,0 +1,89 @@
+# Cocoa-EXC build
+
+DESIGN := cocoa_exc
+KIT_PLATFORM := $(FLOW_HOME)/platforms/sky130hd
+TECH_LEF := $(KIT_PLATFORM)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(KIT_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_LIBS := $(SRAM_MASTERS:%=build/views/%.lib)
+SRAM_LEFS := $(SRAM_MASTERS:%=build/views/%.lef)
+RTL_LIST ?= build/synth/files.f
+PLACED_DEF := build/place/$(DESIGN).def
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place picture early check-floorplan clean FORCE
+
+all: place
+
+synth: build/synth/$(DESIGN).v
+floorplan: build/floorplan/scan_swap.odb
+place: build/place/3_place.odb
+picture: doc/figures/placed.png
+
+# Content stamps
+# A stamp holds the sums of a stage's inputs and is rewritten only when they change, so a stage reruns
+# when the content of an input changes and not when only its date does.
+define content_stamp
+build/stamps/$(1).md5: $$(inputs_$(1)) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $$(inputs_$(1)) $$(more_inputs_$(1)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs changed: $(1)"; fi
+endef
+STAMPS := views synth floorplan macros pins tapcell pdn scan_swap place scan_stitch resize picture
+
+# RTL file list from design.json
+build/synth/files.f: FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Run-time SRAM views
+inputs_views := flow/sram_views.tcl
+$(SRAM_LIBS) $(SRAM_LEFS) &: build/stamps/views.md5
+	tclsh flow/sram_views.tcl build/views $(SRAM_MASTERS)
+
+# Synthesis
+inputs_synth := tools/synth.tcl tools/tools.mk constraints/func.sdc $(RTL_LIST) $(SRAM_LIBS)
+more_inputs_synth = $(shell cat $(RTL_LIST))
+
+# Floorplan steps, each reading the one before
+flow_common := flow/settings.tcl flow/common.tcl tools/tools.mk constraints/func.sdc $(SRAM_LIBS) $(SRAM_LEFS)
+inputs_floorplan := flow/floorplan.tcl $(flow_common) build/synth/$(DESIGN).v
+inputs_macros := flow/macros.tcl $(flow_common) build/floorplan/floorplan.odb
+inputs_pins := flow/pins.tcl $(flow_common) build/floorplan/macros.odb
+inputs_tapcell := flow/tapcell.tcl $(flow_common) build/floorplan/pins.odb
+inputs_pdn := flow/pdn.tcl $(flow_common) build/floorplan/tapcell.odb
+inputs_scan_swap := flow/scan_swap.tcl $(flow_common) build/floorplan/pdn.odb
+
+# Placement steps
+inputs_place := flow/place.tcl $(flow_common) build/floorplan/scan_swap.odb
+inputs_scan_stitch := flow/scan_stitch.tcl $(flow_common) build/place/place.odb
+inputs_resize := flow/resize.tcl $(flow_common) build/place/scan_stitch.odb
+$(PLACED_DEF): build/place/3_place.odb ;
+
+$(foreach step,floorplan macros pins tapcell pdn scan_swap,\
+    $(eval $(call layout_step,$(step),build/floorplan/$(step).odb)))
+$(foreach step,place scan_stitch,$(eval $(call layout_step,$(step),build/place/$(step).odb)))
+$(eval $(call layout_step,resize,build/place/3_place.odb))
+
+# Picture of the placed layout
+inputs_picture := flow/picture.tcl $(PLACED_DEF) $(SRAM_LEFS)
+doc/figures/placed.png: build/stamps/picture.md5
+	@mkdir -p $(@D) build/logs
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > build/logs/picture.log 2>&1 \
+	    || { tail -20 build/logs/picture.log; exit 1; }
+
+# Constraints and taps on the placed design
+early: $(PLACED_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+# Stamp every stage, once all inputs are named
+$(foreach stamp,$(STAMPS),$(eval $(call content_stamp,$(stamp))))
+
+clean:
+	rm -rf build/synth build/views build/floorplan build/place build/stamps build/logs

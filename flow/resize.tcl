@@ -1,0 +1,48 @@
+# Placement repair
+
+source flow/common.tcl
+open_stage build/place/scan_stitch.odb
+
+# Buffer the ports
+# buffer_ports passes over inputs held by case analysis, so test_mode and scan_en get theirs by hand.
+buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+foreach port {test_mode scan_en} {
+    set net [[$block findBTerm $port] getNet]
+    insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_4 \
+        -buffer_name ${port}_input_buffer -net_name ${port}_buffered
+}
+
+# Repair slew, capacitance and fanout
+# Nets of ports under case analysis keep all their loads unless named, and scan_en drives every scan flop.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# Legalize
+# conb_1 beside some cells breaks the kit's npc.2 rule, so it keeps a site free on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+detailed_placement
+
+# Repair once more
+# Legalizing moves the buffers that landed on macros or blockages, some by hundreds of um, so their nets are
+# measured and repaired again.
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+check_placement -verbose
+
+# Check that every placed cell reaches the grid
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
+
+# Report constraints and timing at placement
+check_setup -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_wns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage build/place/3_place
+write_def build/place/$design.def
