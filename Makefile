@@ -12,7 +12,7 @@ PLACED_DEF := build/place/$(DESIGN).def
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place picture early check-floorplan clean FORCE
+.PHONY: all synth floorplan place picture early check-floorplan cases bench ci clean FORCE
 
 all: place
 
@@ -81,6 +81,18 @@ early: $(PLACED_DEF)
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF)
+
+# Directed cases from the reference model, at the RTL's tap count
+TAPS := $(shell sed -n 's/^ *parameter int TAPS = \([0-9]*\).*/\1/p' rtl/$(DESIGN).sv)
+cases:
+	python3 model/make_cases.py --taps $(TAPS) --out tests/cases
+
+# Testbench, design description and mutants on the RTL
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/bench
+
+# Checks of every landing
+ci: bench place check-floorplan early
 
 # Stamp every stage, once all inputs are named
 $(foreach stamp,$(STAMPS),$(eval $(call content_stamp,$(stamp))))

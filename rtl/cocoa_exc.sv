@@ -1,7 +1,7 @@
 // Cocoa-EXC top level
 
 module cocoa_exc #(
-    parameter int TAPS = 32
+    parameter int TAPS = 24
 ) (
     // bunch clock and reset
     input  logic        bunch_clk,

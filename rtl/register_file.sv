@@ -539,15 +539,38 @@ module register_file #(
             WORD_SERVO_AMPLITUDE: read_data = {16'd0, servo_amplitude};
             default:              read_data = 32'd0;
         endcase
-        if (gain_hit) begin
-            read_data = {16'd0, stg_gain[16*gain_index +: 16]};
-        end
-        if (coef0_hit) begin
-            read_data = {16'd0, stg_coef0[16*coef_index +: 16]};
-        end
-        if (coef1_hit) begin
-            read_data = {16'd0, stg_coef1[16*coef_index +: 16]};
-        end
+    end
+
+    // Read the tables in a clock of their own
+    // The gain and coefficient registers sit beside the units that use them, along most of the strip, so
+    // their read selects are registered before the final select to keep that path inside one clock.
+    logic        gclk_read;
+    logic        answer_q;
+    logic        gain_hit_q;
+    logic        coef0_hit_q;
+    logic        coef1_hit_q;
+    logic        error_q;
+    logic [15:0] gain_read_q;
+    logic [15:0] coef0_read_q;
+    logic [15:0] coef1_read_q;
+    logic [31:0] misc_read_q;
+
+    clock_gate u_cg_read (
+        .clk         (clk),
+        .enable      (answer_now),
+        .test_enable (test_mode),
+        .gated_clk   (gclk_read)
+    );
+
+    always_ff @(posedge gclk_read) begin
+        gain_hit_q   <= gain_hit;
+        coef0_hit_q  <= coef0_hit;
+        coef1_hit_q  <= coef1_hit;
+        error_q      <= access_error;
+        gain_read_q  <= stg_gain[16*gain_index +: 16];
+        coef0_read_q <= stg_coef0[16*coef_index +: 16];
+        coef1_read_q <= stg_coef1[16*coef_index +: 16];
+        misc_read_q  <= read_data;
     end
 
     // forward mask accesses
@@ -578,23 +601,33 @@ module register_file #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            answer_q <= 1'b0;
             bus_done <= 1'b0;
         end else begin
-            bus_done <= answer_now || (mask_waiting && mask_done);
+            answer_q <= answer_now;
+            bus_done <= answer_q || (mask_waiting && mask_done);
         end
     end
 
     clock_gate u_cg_answer (
         .clk         (clk),
-        .enable      (answer_now || (mask_waiting && mask_done) || !rst_n),
+        .enable      (answer_q || (mask_waiting && mask_done)),
         .test_enable (test_mode),
         .gated_clk   (gclk_answer)
     );
 
     always_ff @(posedge gclk_answer) begin
-        if (answer_now) begin
-            bus_rdata <= read_data;
-            bus_error <= access_error;
+        if (answer_q) begin
+            if (gain_hit_q) begin
+                bus_rdata <= {16'd0, gain_read_q};
+            end else if (coef0_hit_q) begin
+                bus_rdata <= {16'd0, coef0_read_q};
+            end else if (coef1_hit_q) begin
+                bus_rdata <= {16'd0, coef1_read_q};
+            end else begin
+                bus_rdata <= misc_read_q;
+            end
+            bus_error <= error_q;
         end else begin
             bus_rdata <= {24'd0, mask_rdata};
             bus_error <= 1'b0;
