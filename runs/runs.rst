@@ -1,0 +1,52 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are in ns at ss_100C_1v60 (setup) with 5% OCV and the
+specification's uncertainty; before the clock tree the clocks are ideal. Cells are the synthesis count,
+area the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Worst hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - T1 trial, 32 taps, synthesis at the full period
+     - before ced5002
+     - placement
+     - -0.10
+     - -0.10
+     - 0.53
+     - not routed
+     - not routed
+     - 38,925
+     - not kept
+   * - T2 trial, 32 taps, synthesis aimed at 88%
+     - ced5002
+     - placement
+     - 0.71
+     - 0.00
+     - 0.50
+     - not routed
+     - not routed
+     - 41,445
+     - 448,078
+   * - T3 trial, 24 taps
+     - 69017a4
+     - placement
+     - 0.70
+     - 0.00
+     - 0.50
+     - not routed
+     - not routed
+     - 39,253
+     - 418,251
+
+Records: *Trial netlist* (T1 to T3).
