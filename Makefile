@@ -87,9 +87,9 @@ TAPS := $(shell sed -n 's/^ *parameter int TAPS = \([0-9]*\).*/\1/p' rtl/$(DESIG
 cases:
 	python3 model/make_cases.py --taps $(TAPS) --out tests/cases
 
-# Testbench, design description and mutants on the RTL
+# Testbench, coverage and mutants on the RTL
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench
 
 # Checks of every landing
 ci: bench place check-floorplan early
