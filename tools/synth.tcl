@@ -38,7 +38,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # 0.4 ns after placement. At 0.88 they keep about 1 ns for 2% more limiter area.
 set_layout_estimate -figures {aim 0.88}
 
-synthesize
+synthesize -stages $out_dir/stages
 
 # Report cells and area by module
 puts "=== cells by module"

@@ -19,6 +19,7 @@ LAYOUT_RUN = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
 # Simulation and equivalence
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
+EQUIV_CELL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 # Synthesize the RTL
 # The log holds the tool's cell and area table by module, which is cut out into cells.rpt.
