@@ -11,6 +11,8 @@ RTL_LIST ?= build/synth/files.f
 PLACED_DEF := build/place/$(DESIGN).def
 
 include tools/tools.mk
+include tools/equiv.mk
+include eco/eco.mk
 
 .PHONY: all synth floorplan place picture early check-floorplan cases bench ci clean FORCE
 
@@ -61,6 +63,7 @@ inputs_place := flow/place.tcl $(flow_common) build/floorplan/scan_swap.odb
 inputs_scan_stitch := flow/scan_stitch.tcl $(flow_common) build/place/place.odb
 inputs_resize := flow/resize.tcl $(flow_common) build/place/scan_stitch.odb
 $(PLACED_DEF): build/place/3_place.odb ;
+build/place/$(DESIGN).v: build/place/3_place.odb ;
 
 $(foreach step,floorplan macros pins tapcell pdn scan_swap,\
     $(eval $(call layout_step,$(step),build/floorplan/$(step).odb)))
@@ -92,7 +95,7 @@ bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/bench
 
 # Checks of every landing
-ci: bench place check-floorplan early
+ci: bench place check-floorplan early equiv-place
 
 # Stamp every stage, once all inputs are named
 $(foreach stamp,$(STAMPS),$(eval $(call content_stamp,$(stamp))))

@@ -46,3 +46,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 save_stage build/place/3_place
 write_def build/place/$design.def
+write_verilog build/place/$design.v
