@@ -27,7 +27,9 @@ rows S1 to S6 from the second review, and the fixes are those that
        clock ahead of the loop, which becomes two single-clock stages with
        no timing exception.
      - Placed timing of both revisions in the trial netlist, each loop stage
-       with at least 0.3 ns of slack. Setup in sign-off. ``+test=workload``
+       with at least 0.3 ns of slack: stage A 1.24 ns and stage B 1.76 ns
+       in the base, 1.06 and 2.42 ns in the ECO (runs T3 and the ECO
+       trial). Setup in sign-off. Bench run ``workload``
        for one kick every two clocks.
    * - R2
      - A write to ``T[7]`` while the index is 7, one clock before the loop
@@ -36,7 +38,7 @@ rows S1 to S6 from the second review, and the fixes are those that
      - High
      - The gain table, ``k`` and ``s`` are staged with the other settings
        and applied at a turn boundary. The products use the applied table.
-     - Bench run (name to follow) that rewrites the gain table, ``k`` and
+     - Bench run ``limiter_gain`` that rewrites the gain table, ``k`` and
        ``s`` during traffic in every phase and checks every kick against the
        reference model.
    * - R3
@@ -46,7 +48,7 @@ rows S1 to S6 from the second review, and the fixes are those that
      - High
      - The leak is taken from the resolved sum that stage A forms for the
        index, as one row ``~(P >> k) + 1``.
-     - Bench run (name to follow) with the directed case ``k`` = 4,
+     - Bench run ``limiter_extremes`` with the directed case ``k`` = 4,
        ``P`` = 16, and random limiter runs at extreme ``k``, ``s`` and
        kicks against the reference model.
    * - R4
@@ -57,8 +59,9 @@ rows S1 to S6 from the second review, and the fixes are those that
      - After the bunch reset the block clears every history word and sets
        every class to off. Noise is zero and every bunch-domain access gets
        ERROR until the clear ends (see S5). The model starts cleared.
-     - Gate-level runs from random memory contents. Bench run (name to
-       follow) with a mask access in the first cycle after the clear.
+     - Gate-level runs from random memory contents (sign-off gatesim).
+       Bench run ``clear_access`` with a mask access in the first cycle
+       after the clear.
    * - R5
      - With the noise keyed to the delayed slot, at delay 15 the servo sums
        slots 1007 to 1106 for a train at 1000 to 1099, and a change of delay
@@ -68,8 +71,8 @@ rows S1 to S6 from the second review, and the fixes are those that
      - The noise pipeline runs a fixed 8 slots ahead of the incoming
        samples. Noise, slot number and class travel with the kick through
        the delay line. A change of delay flushes the line once.
-     - Bench run (name to follow) changing the delay 0 to 15 to 0 during
-       traffic. Servo run with a servo-class train at delay 15.
+     - Bench run ``delay_change`` changing the delay 0 to 15 to 0 during
+       traffic. Bench run ``servo`` with a servo-class train at delay 15.
    * - R6
      - An early turn marker while the count expects 3560 gives slots 1 to 3
        the noise of slots 3561 to 3563. A late marker re-reads history words
@@ -79,8 +82,8 @@ rows S1 to S6 from the second review, and the fixes are those that
        only if the sample's tag matches. A relock flushes the noise stages
        and skips their write-back, and a relock to the other clock of the
        slot drops the samples in flight.
-     - Bench runs (names to follow) with an early, a late and a
-       phase-shifted turn marker during traffic.
+     - Bench run ``markers`` with an early, a late and a phase-shifted
+       turn marker during traffic.
    * - R7
      - ``hresetn`` asserted after the bunch side sampled a request lets it
        write reset values or a mix of bits. A short ``bunch_rst_n`` with the
@@ -90,7 +93,7 @@ rows S1 to S6 from the second review, and the fixes are those that
        reset the bunch side takes a request only once it has seen it low. A
        transfer answered with ERROR never lands, and the interface lists
        which writes in flight land.
-     - Bench runs (names to follow) asserting each reset alone at its
+     - Bench run ``bridge_resets`` asserting each reset alone at its
        minimum length in every cycle of a bridge transfer, then an access in
        the first cycle after the reset.
    * - R8
@@ -100,8 +103,10 @@ rows S1 to S6 from the second review, and the fixes are those that
      - Medium
      - The base keeps ``x``, ``f``, ``n`` and the selected product as named
        cut points, so the ECO's cones end there.
-     - ECO trial on the trial netlist (instance count, placed timing and
-       equivalence of the patched netlist to the patched RTL). ECO sign-off.
+     - ECO trial (*Limiter ECO*, section *Trial results*): placed timing
+       met; a second synthesis changes 58,504 instances, and a netlist
+       patch of 304 instances was left undecided by the equivalence check.
+       Open.
    * - R9
      - At 0.22 mm2 of cells the core is 4.92 mm long, and a south row
        starting at 2.1 mm ends about 0.1 mm past the east edge.
@@ -125,7 +130,7 @@ rows S1 to S6 from the second review, and the fixes are those that
      - Medium
      - The trim applies from the turn after next, through the turn-boundary
        update.
-     - Servo bench run (name to follow) over four turns at delays 0 and 15.
+     - Bench run ``servo`` over four turns at delays 0 and 15.
    * - S1
      - Class 1 is staged at 1000 and the servo has trimmed it to 3000. A
        commit of a new delay alone reloads 1000. A later commit of amplitude
@@ -135,7 +140,7 @@ rows S1 to S6 from the second review, and the fixes are those that
      - A commit loads a class amplitude only if software wrote it since the
        previous commit. When it loads the servo class's amplitude, the
        written value wins and any pending servo result is discarded.
-     - Bench run (name to follow) with a servo trim followed by a
+     - Bench run ``servo`` with a servo trim followed by a
        delay-only commit, and a commit of amplitude 0 with a servo result
        pending.
    * - S2
@@ -149,7 +154,7 @@ rows S1 to S6 from the second review, and the fixes are those that
        and an apply mark carries the decision to every unit, also through a
        relock. From the commit until the limiter has loaded, writes to the
        staging registers and to ``COMMIT`` get ERROR.
-     - Bench run (name to follow) committing in every slot around the turn
+     - Bench run ``commit_window`` committing in every slot around the turn
        boundary at delay 15, with and without a relock, and writing the
        staging registers while ``commit_busy`` is 1.
    * - S3
@@ -159,7 +164,7 @@ rows S1 to S6 from the second review, and the fixes are those that
      - High
      - ``k`` is held to 0 to 17, and a larger written value is stored as
        17. A full-scale kick then settles the sum near 2^47.
-     - Bench run (name to follow) that writes ``k`` above 17 and reads 17,
+     - Bench run ``limiter_extremes`` that writes ``k`` above 17 and reads 17,
        and a model run with full-scale kicks at ``k`` = 17.
    * - S4
      - An AHB write in the first cycle after ``hresetn`` ends is lost with an
@@ -169,7 +174,7 @@ rows S1 to S6 from the second review, and the fixes are those that
      - The ``hclk`` logic is reset directly by ``hresetn``, whose release is
        synchronous to ``hclk``, and its recovery and removal are timed like
        the bus inputs.
-     - Bench run (name to follow) with a write and a read in the first cycle
+     - Bench run ``resets_traffic`` with a write and a read in the first cycle
        after ``hresetn``. Recovery and removal in sign-off.
    * - S5
      - A mask access during the memory clear was specified both to wait and
@@ -177,7 +182,7 @@ rows S1 to S6 from the second review, and the fixes are those that
      - Medium
      - Every bunch-domain access, the mask included, gets ERROR until the
        clear has ended. ``FABRIC_STATUS.bunch_ready`` shows when it has.
-     - Bench run (name to follow) with mask and register accesses during
+     - Bench run ``clear_access`` with mask and register accesses during
        the clear and in the first cycle after it.
    * - S6
      - After a bunch reset the slot phase was locked only by the turn marker,
@@ -186,6 +191,6 @@ rows S1 to S6 from the second review, and the fixes are those that
      - High
      - Until the first turn marker the slot timer takes the phase from
        ``filter_valid`` and passes every kick with zero noise.
-     - Bench run (name to follow) with traffic from the end of the bunch
+     - Bench run ``clear_access`` with traffic from the end of the bunch
        reset, samples on either clock of the slot and a late first turn
        marker, checking that every kick leaves.

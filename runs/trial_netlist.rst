@@ -95,6 +95,6 @@ cut to bring it down. Cells and area by unit at 24 taps, from the synthesis repo
      - 15,420
 
 Both limiter stages keep more than the 0.3 ns that the plan asks for at placement. The ECO revision's
-trial is in *ECO trial*.
+trial is in *Limiter ECO*, section *Trial results*.
 
 Not run here: the clock tree, routing and sign-off timing; hold at the fast corner.
