@@ -14,7 +14,8 @@ include tools/tools.mk
 include tools/equiv.mk
 include eco/eco.mk
 
-.PHONY: all synth floorplan place picture early check-floorplan cases bench ci clean FORCE
+.PHONY: all synth floorplan place picture early check-floorplan cases bench ci clean FORCE \
+    cts route final gds routed-picture handoff signoff
 
 all: place
 
@@ -22,6 +23,11 @@ synth: build/synth/$(DESIGN).v
 floorplan: build/floorplan/scan_swap.odb
 place: build/place/3_place.odb
 picture: doc/figures/placed.png
+cts: build/cts/4_cts.odb
+route: build/route/5_route.odb
+final: build/final/$(DESIGN).odb
+gds: build/final/$(DESIGN).gds
+routed-picture: doc/figures/routed.png
 
 # Content stamps
 # A stamp holds the sums of a stage's inputs and is rewritten only when they change, so a stage reruns
@@ -97,8 +103,67 @@ bench:
 # Checks of every landing
 ci: bench place check-floorplan early equiv-place
 
+# Clock tree and routing, each reading the stage before
+flow_late := flow/corners.tcl $(flow_common) constraints/func.sdc
+inputs_cts := flow/cts.tcl $(flow_late) build/place/3_place.odb
+inputs_groute := flow/groute.tcl $(flow_late) build/cts/4_cts.odb
+inputs_droute := flow/droute.tcl $(flow_late) build/route/5_1_groute.odb
+inputs_finish := flow/finish.tcl $(flow_late) build/route/5_route.odb
+$(eval $(call layout_step,cts,build/cts/4_cts.odb))
+$(eval $(call layout_step,groute,build/route/5_1_groute.odb))
+$(eval $(call layout_step,droute,build/route/5_route.odb))
+$(eval $(call layout_step,finish,build/final/$(DESIGN).odb))
+FINAL_DEF := build/final/$(DESIGN).def
+FINAL_GDS := build/final/$(DESIGN).gds
+$(FINAL_DEF) build/final/$(DESIGN).v: build/final/$(DESIGN).odb ;
+
+# GDS of the routed block
+# The cells' and the SRAMs' own layouts take the place of their LEF views.
+SRAM_GDS := $(SRAM_MASTERS:%=$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/%.gds)
+GDS_CELLS := $(KIT_PLATFORM)/gds/sky130_fd_sc_hd.gds $(SRAM_GDS)
+inputs_gds := flow/gds.py $(FINAL_DEF) $(SRAM_LEFS)
+$(FINAL_GDS): build/stamps/gds.md5
+	klayout -zz -r flow/gds.py -rd tech=$(KIT_PLATFORM)/sky130hd.lyt -rd def_file=$(FINAL_DEF) -rd out=$@ \
+	    -rd top=$(DESIGN) -rd "lefs=$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" -rd "gds_files=$(GDS_CELLS)" \
+	    > build/logs/gds.log 2>&1 || { tail -20 build/logs/gds.log; exit 1; }
+	@grep '^gds:' build/logs/gds.log
+
+# Picture of the routed layout
+inputs_routed_picture := flow/routed_picture.tcl $(FINAL_DEF) $(SRAM_LEFS)
+doc/figures/routed.png: build/stamps/routed_picture.md5
+	@mkdir -p $(@D) build/logs
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/routed_picture.tcl > build/logs/routed_picture.log 2>&1 \
+	    || { tail -20 build/logs/routed_picture.log; exit 1; }
+
+# Hand-off views
+# Each corner's Liberty and SPEF come from a session with only that corner loaded.
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_VIEWS := $(HANDOFF_CORNERS:%=build/handoff/$(DESIGN)_%.lib)
+handoff: $(HANDOFF_VIEWS)
+inputs_handoff := flow/handoff.tcl flow/timing_view.tcl $(flow_late) constraints/shift.sdc build/final/$(DESIGN).odb
+build/handoff/$(DESIGN).lef: build/stamps/handoff.md5 $(FINAL_GDS)
+	@mkdir -p build/handoff build/logs
+	HANDOFF_MODE=func $(LAYOUT_RUN) flow/handoff.tcl > build/logs/handoff_func.log 2>&1 \
+	    || { tail -30 build/logs/handoff_func.log; exit 1; }
+	HANDOFF_MODE=shift $(LAYOUT_RUN) flow/handoff.tcl > build/logs/handoff_shift.log 2>&1 \
+	    || { tail -30 build/logs/handoff_shift.log; exit 1; }
+	cp $(FINAL_GDS) build/final/$(DESIGN).v build/handoff/
+build/handoff/$(DESIGN)_%.lib: build/handoff/$(DESIGN).lef
+	HANDOFF_CORNER=$* $(LAYOUT_RUN) flow/timing_view.tcl > build/logs/timing_view_$*.log 2>&1 \
+	    || { tail -30 build/logs/timing_view_$*.log; exit 1; }
+
+# Whole sign-off from a clean checkout
+# OWN_CHECKS names the project's own checks, which run after the sign-off command.
+OWN_CHECKS ?=
+signoff: $(FINAL_GDS) doc/figures/routed.png handoff
+	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+	$(foreach check,$(OWN_CHECKS),$(MAKE) $(check) &&) true
+
+STAMPS += cts groute droute finish gds routed_picture handoff
+
 # Stamp every stage, once all inputs are named
 $(foreach stamp,$(STAMPS),$(eval $(call content_stamp,$(stamp))))
 
 clean:
-	rm -rf build/synth build/views build/floorplan build/place build/stamps build/logs
+	rm -rf build/synth build/views build/floorplan build/place build/stamps build/logs \
+	    build/cts build/route build/final build/handoff build/signoff

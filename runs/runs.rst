@@ -48,5 +48,25 @@ area the standard-cell area without macros.
      - not routed
      - 39,253
      - 418,251
+   * - R1 first routed pass and whole sign-off, 24 taps
+     - the commit that adds the routing scripts
+     - GDS, sign-off FAIL
+     - 1.54
+     - 0.00
+     - 0.07
+     - 0
+     - 0
+     - 39,245
+     - 550,498
+   * - R2 trial, clock gates moved to their registers
+     - R1 with a changed clock tree step
+     - GDS, slack, electrical and clocks only
+     - 0.78
+     - 0.00
+     - 0.09
+     - 0
+     - not run
+     - 39,245
+     - not kept
 
-Records: *Trial netlist* (T1 to T3).
+Records: *Trial netlist* (T1 to T3), *First routed pass* (R1 layout) and *First whole sign-off* (R1 and R2).

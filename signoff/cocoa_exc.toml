@@ -40,6 +40,12 @@ name = ["u_history*/addr0*", "u_history*/wmask0*", "u_history*/addr1*",
         "u_mask*/addr0*", "u_mask*/wmask0*", "u_mask*/addr1*"]
 reason = "The SRAM Liberty limits these pins to 0.04 ns, below the slew of any kit cell; the SDC holds them to the design's 0.75 ns."
 
+# AHB-Lite transfer type
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "The subordinate answers SEQ and NONSEQ alike and IDLE and BUSY alike, so only ahb_htrans[1] is read."
+
 # Scan, added after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
@@ -78,4 +84,5 @@ reason = "The bunch side holds read data and response still until the next reque
 
 [files]
 synth = "build/synth/cocoa_exc.v"
-def = "build/place/cocoa_exc.def"
+def = "build/final/cocoa_exc.def"
+gds = "build/final/cocoa_exc.gds"
