@@ -9,10 +9,10 @@ foreach master $sram_masters {
 }
 read_def build/final/$design.def
 
-# Draw cells, macros and signal wires at about 2,000 pixels along the strip, without the supplies
+# Draw cells, macros and signal wires at about 1,200 pixels along the strip, without the supplies
 set die [[ord::get_db_block] getDieArea]
 set length [expr {double([$die dx]) / [[ord::get_db_block] getDefUnits]}]
-save_image -resolution [expr {$length / 2000.0}] \
+save_image -resolution [expr {$length / 1200.0}] \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     doc/figures/routed.png
 puts "routed_picture: doc/figures/routed.png"
