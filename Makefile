@@ -10,8 +10,18 @@ SRAM_LEFS := $(SRAM_MASTERS:%=build/views/%.lef)
 RTL_LIST ?= build/synth/files.f
 PLACED_DEF := build/place/$(DESIGN).def
 
+# Layout under the project's own checks: the final one once it exists, else the placed one
+CHECK_DATABASE ?= $(firstword $(wildcard build/final/$(DESIGN).odb) build/place/3_place.odb)
+CHECK_NETLIST ?= $(firstword $(wildcard build/final/$(DESIGN).v) build/place/$(DESIGN).v)
+CHECK_DEF ?= $(firstword $(wildcard build/final/$(DESIGN).def) $(PLACED_DEF))
+SCAN_CHAINS_REPORT ?= build/place/scan_chains.rpt
+MEASURE_CLOCK_TREE ?= $(if $(filter build/cts/% build/route/% build/final/%,$(CHECK_DATABASE)),1,0)
+KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+GATE_MODELS := $(KIT_VERILOG)/primitives.v $(KIT_VERILOG)/sky130_fd_sc_hd.v $(SRAM_MASTERS:%=tb/models/%.v)
+
 include tools/tools.mk
 include tools/equiv.mk
+include tools/checks.mk
 include eco/eco.mk
 
 .PHONY: all synth floorplan place picture early check-floorplan cases bench ci clean FORCE \
@@ -153,13 +163,20 @@ build/handoff/$(DESIGN)_%.lib: build/handoff/$(DESIGN).lef
 	    || { tail -30 build/logs/timing_view_$*.log; exit 1; }
 
 # Whole sign-off from a clean checkout
-# OWN_CHECKS names the project's own checks, which run after the sign-off command.
-OWN_CHECKS ?=
+# The project's own checks run after the sign-off command, each whatever the others gave, and the target
+# fails if any of them does.
+OWN_CHECKS ?= check-floorplan scan-sim xcheck measure pins
 signoff: $(FINAL_GDS) doc/figures/routed.png handoff
-	signoff run signoff/$(DESIGN).toml -j $(THREADS)
-	$(foreach check,$(OWN_CHECKS),$(MAKE) $(check) &&) true
+	status=0; signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	echo "signoff: own checks $(OWN_CHECKS), status $$status"; exit $$status
 
 STAMPS += cts groute droute finish gds routed_picture handoff
+
+# Pin order for the neighbours, from the layout under check
+.PHONY: scan-sim xcheck measure pins
+pins: $(CHECK_DEF)
+	python3 scripts/pin_order.py $(CHECK_DEF) --out doc/pins
 
 # Stamp every stage, once all inputs are named
 $(foreach stamp,$(STAMPS),$(eval $(call content_stamp,$(stamp))))

@@ -34,11 +34,32 @@ foreach edge $edges {
     puts "pins: [llength $ports($edge)] on the $edge edge"
 }
 
-# Put the filter and drive pins over the kick corridor
+# Spread the filter and drive pins evenly over the kick corridor
+# Each edge's pins go west to east in the order of their names and bits, which is the order given to the
+# neighbours, on the vertical pin layer's tracks.
 set corridor_west [expr {$core_left + [lindex $kick_corridor 0]}]
 set corridor_east [expr {$core_left + [lindex $kick_corridor 1]}]
-set_io_pin_constraint -pin_names $ports(north) -region top:$corridor_west-$corridor_east
-set_io_pin_constraint -pin_names $ports(south) -region bottom:$corridor_west-$corridor_east
+set track_layer [[ord::get_db_tech] findLayer $pin_layer_vertical]
+set track_grid [$block findTrackGrid $track_layer]
+set track_pitch [microns [lindex [$track_grid getGridPatternX 0] 2]]
+set track_origin [microns [lindex [$track_grid getGridPatternX 0] 0]]
+proc bit_order {a b} {
+    regexp {^([^\[]+)(\[([0-9]+)\])?$} $a -> name_a - bit_a
+    regexp {^([^\[]+)(\[([0-9]+)\])?$} $b -> name_b - bit_b
+    if {$name_a ne $name_b} { return [string compare $name_a $name_b] }
+    expr {($bit_a eq "" ? 0 : $bit_a) - ($bit_b eq "" ? 0 : $bit_b)}
+}
+foreach {edge y} [list north $die_top south 0] {
+    set names [lsort -command bit_order $ports($edge)]
+    set step [expr {($corridor_east - $corridor_west) / [llength $names]}]
+    set x [expr {$corridor_west + $step / 2.0}]
+    foreach name $names {
+        set on_track [expr {$track_origin + round(($x - $track_origin) / $track_pitch) * $track_pitch}]
+        place_pin -pin_name $name -layer $pin_layer_vertical -location [list $on_track $y] -force_to_die_boundary
+        set x [expr {$x + $step}]
+    }
+    puts [format "pins: %s pins every %.1f um from %.1f to %.1f um" $edge $step $corridor_west $corridor_east]
+}
 set_io_pin_constraint -pin_names [lsearch -all -inline -not $ports(west) $middle_pin] -region left:*
 
 # Bring the bunch clock in at the middle of the west edge, where its trunk starts
@@ -47,8 +68,6 @@ place_pin -pin_name $middle_pin -layer $pin_layer_horizontal -location [list 0 [
 
 # Leave the east end and the edges beside the corridor without pins
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -exclude right:* \
-    -exclude top:0-$corridor_west -exclude top:$corridor_east-$die_right \
-    -exclude bottom:0-$corridor_west -exclude bottom:$corridor_east-$die_right
+    -exclude right:* -exclude top:* -exclude bottom:*
 
 save_stage build/floorplan/pins

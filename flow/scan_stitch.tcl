@@ -37,6 +37,10 @@ proc is_synchronizer {name} {
     return 0
 }
 
+proc has_reset {inst} {
+    expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}
+}
+
 # Group the scan flops by clock
 set domains [dict keys $scan_chains]
 foreach domain $domains {
@@ -76,11 +80,14 @@ dict for {domain indexes} $scan_chains {
         }
         set ordered [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }]
 
-        # End the chain on a flop outside every synchronizer
-        # A synchronizer stage whose output also drove a scan output would no longer feed only the next stage.
+        # End the chain on a reset flop outside every synchronizer
+        # A synchronizer stage whose output also drove a scan output would no longer feed only the next stage,
+        # and a flop without a reset would leave its scan output unknown in functional mode until it loads.
         set end [expr {[llength $ordered] - 1}]
-        while {$end >= 0 && [is_synchronizer [[lindex $ordered $end] getName]]} { incr end -1 }
-        if {$end < 0} { error "scan_stitch: chain [lindex $indexes $part] holds only synchronizer flops" }
+        while {$end >= 0 && ([is_synchronizer [[lindex $ordered $end] getName]] || ![has_reset [lindex $ordered $end]])} {
+            incr end -1
+        }
+        if {$end < 0} { error "scan_stitch: chain [lindex $indexes $part] has no reset flop outside a synchronizer" }
         set ordered [concat [lreplace $ordered $end $end] [list [lindex $ordered $end]]]
         lappend chains [lindex $indexes $part] $domain $ordered
     }
