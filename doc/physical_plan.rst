@@ -47,15 +47,15 @@ wires::
    * - A, base
      - 7.0 ns
      - 3.1 ns
-     - To be measured
+     - 1.24 ns (run T3)
    * - A, ECO (one 18-bit addition more)
-     - To be measured
-     - To be measured
-     - To be measured
+     - about 8.2 ns
+     - about 1.9 ns
+     - 1.06 ns (ECO trial)
    * - B
      - 8.5 ns
      - 1.6 ns
-     - To be measured
+     - 1.76 ns in the base, 2.42 ns in the ECO
 
 Each stage must keep at least 0.3 ns of setup slack at the slow corner after
 placement, in both revisions. Stage B leaves little for wires, so the whole
@@ -171,28 +171,31 @@ row plus the fabric end, the kick corridor and the filter logic west of it.
      - Measured
    * - Standard cells
      - About 36,000 cells, 0.4 mm2
-     - To be measured
+     - 39,253 cells, 0.418 mm2 at synthesis (run T3)
    * - ``TAPS``
      - 32
-     - To be measured
+     - 24, the nearest to the planned count (run T3)
+   * - Die width x height
+     -
+     - 5,070.58 x 1,158.72 um, 5.875 mm2
    * - Core width x height
      - 5.09 x 1.13 mm
-     - To be measured
-   * - Aspect ratio
+     - 5,059.54 x 1,147.84 um, 5.808 mm2
+   * - Aspect ratio of the core
      - 4.5:1
-     - To be measured
+     - 4.41:1
    * - Utilization by cells and macros
      - 45%
-     - To be measured
+     - 45.0% at the floorplan, 46.6% placed, 48.3% routed (run R1)
    * - Channel height at the mask SRAM
      - 269 um
-     - To be measured
+     - 284.8 um, and 314.8 um between history banks
    * - West end of the south row
      - 2.18 mm
-     - To be measured
+     - 2.209 mm
    * - West end of the north row
      - 2.41 mm
-     - To be measured
+     - 2.437 mm
 
 Macro rows
 ----------
@@ -341,8 +344,8 @@ Scan and clock gating
 The design has full scan in eight chains. Chains 0 to 6 run on
 ``bunch_clk`` and chain 7 on ``hclk``, so no chain crosses clocks. The flops
 are swapped for scan flops after the floorplan and stitched by location after
-the first global placement. ``scan_en`` is buffered as a tree. The chain
-lengths are to be measured.
+the first global placement. ``scan_en`` is buffered as a tree. At 24 taps the
+seven bunch chains hold 888 or 889 flops and the fabric chain 104.
 
 Clock gates are the kit's latch gate with a test enable
 (``sky130_fd_sc_hd__sdlclkp``) behind the ``clock_gate`` wrapper, with
