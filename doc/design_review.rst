@@ -194,3 +194,26 @@ rows S1 to S6 from the second review, and the fixes are those that
      - Bench run ``clear_access`` with traffic from the end of the bunch
        reset, samples on either clock of the slot and a late first turn
        marker, checking that every kick leaves.
+   * - F1
+     - Found at the first placement: the register file's read select
+       gathered the gain and coefficient registers from along the strip
+       and missed the period by 0.10 ns.
+     - Medium
+     - The table selects load a register of their own before the final
+       select, and a register read answers one bunch clock later.
+     - Placed timing, run T3. Every bench run that reads registers.
+   * - F2
+     - Found by the power-up check: scan chain 7 ended on a bridge register
+       without a reset, so ``scan_out[7]`` stayed unknown in functional mode
+       until the first bridge transfer.
+     - Low
+     - Every chain ends on a flop with a reset outside the synchronizers.
+     - ``make xcheck`` on the placed and the final netlist.
+   * - F3
+     - Found by the pin order check: the north and south pins were packed
+       0.92 um apart at the east end of the kick corridor.
+     - Low
+     - The pins are spread evenly over the corridor in the order of their
+       names.
+     - ``make pins`` and the floorplan check.
+
