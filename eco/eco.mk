@@ -3,8 +3,9 @@
 ECO_DIR := build/eco
 ECO_LINKS := Makefile design.json tools constraints flow signoff scripts eco
 ECO_NETLIST := $(ECO_DIR)/build/synth/$(DESIGN).v
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(DESIGN)_eco.json"))["files"]))')
 
-.PHONY: eco-rtl eco-tree eco-synth eco-place eco-equiv eco-count eco-timing
+.PHONY: eco-rtl eco-tree eco-synth eco-place eco-equiv eco-count eco-timing eco-cases eco-layout eco-gds
 
 eco-rtl: $(ECO_DIR)/rtl/power_limiter.sv
 eco-synth: $(ECO_NETLIST)
@@ -28,6 +29,10 @@ eco-tree: $(ECO_DIR)/rtl/power_limiter.sv
 $(ECO_NETLIST): eco-tree FORCE
 	$(MAKE) -C $(ECO_DIR) synth
 
+# Directed cases of the ECO revision from the reference model
+eco-cases:
+	python3 model/make_cases.py --eco --taps $(TAPS) --out $(ECO_DIR)/tests/cases
+
 # Lay out the ECO revision up to placement
 eco-place: eco-tree
 	$(MAKE) -C $(ECO_DIR) place
@@ -49,5 +54,33 @@ eco-timing: place eco-place
 	@grep '^stage' build/logs/stage_timing.log
 	@echo "ECO revision"
 	@grep '^stage' $(ECO_DIR)/build/logs/stage_timing.log
+
+# Adder cone of the ECO netlist, for the patch of the routed base
+$(ECO_DIR)/patch/kick_sum.cells: $(ECO_NETLIST) eco/kick_cone.py
+	@mkdir -p $(@D)
+	python3 eco/kick_cone.py $(ECO_NETLIST) $@
+
+# ECO layout on the routed base
+ECO_FINAL := $(ECO_DIR)/final/$(DESIGN)
+ECO_LAYOUT_ENV = ECO_BASE=build/final/$(DESIGN).odb ECO_CONE=$(ECO_DIR)/patch/kick_sum.cells ECO_OUT=$(ECO_DIR)/final
+
+eco-layout: $(ECO_FINAL).odb
+eco-gds: $(ECO_FINAL).gds
+
+# Patch, place and route the ECO on a copy of the base's final database
+$(ECO_FINAL).odb: build/final/$(DESIGN).odb $(ECO_DIR)/patch/kick_sum.cells eco/route_eco.tcl \
+    flow/corners.tcl flow/common.tcl flow/settings.tcl constraints/func.sdc
+	@mkdir -p $(ECO_DIR)/final $(ECO_DIR)/logs
+	$(ECO_LAYOUT_ENV) $(LAYOUT_RUN) eco/route_eco.tcl > $(ECO_DIR)/logs/route_eco.log 2>&1 \
+	    || { tail -30 $(ECO_DIR)/logs/route_eco.log; exit 1; }
+	@grep -E '^route_eco: ' $(ECO_DIR)/logs/route_eco.log | grep -v ' on clknet' || true
+$(ECO_FINAL).def $(ECO_FINAL).v $(ECO_DIR)/final/scan_chains.rpt: $(ECO_FINAL).odb ;
+
+# GDS of the ECO revision
+$(ECO_FINAL).gds: $(ECO_FINAL).def $(SRAM_LEFS) flow/gds.py
+	klayout -zz -r flow/gds.py -rd tech=$(KIT_PLATFORM)/sky130hd.lyt -rd def_file=$(ECO_FINAL).def -rd out=$@ \
+	    -rd top=$(DESIGN) -rd "lefs=$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" -rd "gds_files=$(GDS_CELLS)" \
+	    > $(ECO_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_DIR)/logs/gds.log; exit 1; }
+	@grep '^gds:' $(ECO_DIR)/logs/gds.log
 
 include tools/eco_equiv.mk

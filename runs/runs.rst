@@ -68,5 +68,16 @@ area the standard-cell area without macros.
      - not run
      - 39,245
      - not kept
+   * - E1 limiter ECO on the routed base
+     - the commit that adds the ECO layout script
+     - GDS of the ECO, sign-off of lock, design, bench, frozen and equivalence
+     - -2.07
+     - -20.98
+     - 0.09
+     - 0
+     - 0
+     - 39,245 base, 282 added, 129 removed
+     - not kept
 
-Records: *Trial netlist* (T1 to T3), *First routed pass* (R1 layout) and *First whole sign-off* (R1 and R2).
+Records: *Trial netlist* (T1 to T3), *First routed pass* (R1 layout), *First whole sign-off* (R1 and R2)
+and *ECO on the routed base* (E1).

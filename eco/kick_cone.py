@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+"""Kick adder cone of the ECO netlist"""
+
+import argparse
+import re
+import sys
+
+INSTANCE = re.compile(r'^\s*(sky130\w+)\s+(\S+)\s*\(\s*$')
+PIN = re.compile(r'^\s*\.(\w+)\(\s*(.*?)\s*\),?\s*$')
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "SUM", "COUT"}
+BOUNDARY = re.compile(r'^u_limiter\.(prod_sel|f_d_q)\[(\d+)\]$')
+SUM_BITS = 18
+
+
+def plain(name):
+    return name.replace("\\", "").strip()
+
+
+def read_netlist(path):
+    cells = {}
+    current = None
+    with open(path) as netlist:
+        for line in netlist:
+            found = INSTANCE.match(line)
+            if found:
+                current = (found.group(1), {})
+                cells[plain(found.group(2))] = current
+                continue
+            if current is not None:
+                pin = PIN.match(line)
+                if pin:
+                    current[1][pin.group(1)] = plain(pin.group(2))
+                elif line.strip() == ");":
+                    current = None
+    if not cells:
+        sys.exit(f"kick_cone: no cell in {path}")
+    return cells
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", help="synthesized netlist of the ECO revision")
+    parser.add_argument("out", help="cell list for the layout patch")
+    arguments = parser.parse_args()
+
+    print(f"kick_cone: reading {arguments.netlist}")
+    cells = read_netlist(arguments.netlist)
+    driver = {}
+    for name, (_, pins) in cells.items():
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                driver[net] = name
+
+    # Walk back from every sel_q D pin to prod_sel and f_d_q
+    # Any other register, port or constant inside the cone means that the RTL changed more than the adder.
+    ends = {}
+    for bit in range(SUM_BITS):
+        register = f"u_limiter.sel_q[{bit}]$_DFF_P_"
+        if register not in cells:
+            sys.exit(f"kick_cone: no register {register}")
+        ends[cells[register][1]["D"]] = f"@sel_d[{bit}]"
+    cone = []
+    seen = set()
+    pending = list(ends)
+    while pending:
+        net = pending.pop()
+        if BOUNDARY.match(net):
+            continue
+        name = driver.get(net)
+        if name is None:
+            sys.exit(f"kick_cone: {net} has no driver inside the cone")
+        if "$_" in name:
+            sys.exit(f"kick_cone: the cone reaches register {name}")
+        if name in seen:
+            continue
+        seen.add(name)
+        cone.append(name)
+        for pin, source in cells[name][1].items():
+            if pin not in OUTPUT_PINS:
+                pending.append(source)
+
+    # Name the cone's cells and nets apart from the base
+    net_names = dict(ends)
+    for name in cone:
+        for pin, net in cells[name][1].items():
+            found = BOUNDARY.match(net)
+            if found:
+                net_names[net] = f"@{found.group(1)}[{found.group(2)}]"
+            elif net not in net_names:
+                net_names[net] = f"u_limiter.kick_sum_n{len(net_names)}"
+    with open(arguments.out, "w") as listing:
+        for index, name in enumerate(sorted(cone)):
+            kind, pins = cells[name]
+            wiring = " ".join(f"{pin} {net_names[net]}" for pin, net in sorted(pins.items()))
+            print(f"{kind} u_limiter.kick_sum_{index} {wiring}", file=listing)
+    print(f"kick_cone: {len(cone)} cells between prod_sel, f_d_q and sel_q, written to {arguments.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
