@@ -216,4 +216,15 @@ rows S1 to S6 from the second review, and the fixes are those that
      - The pins are spread evenly over the corridor in the order of their
        names.
      - ``make pins`` and the floorplan check.
+   * - F4
+     - Found by the ECO on the routed base: the feedback kick's 18-bit
+       addition after the product select in stage A leaves -2.07 ns of
+       setup slack at the slow corner, because the select ends 1.04 ns
+       before the edge. The placed trial met it only because synthesis
+       rebuilt the select around the addition, far past 400 instances.
+     - High
+     - None yet. The plan's stage A budget must leave room for the
+       addition within the ECO's limits, which is an architecture change
+       for the next review.
+     - ECO run E1. Open.
 
