@@ -87,14 +87,27 @@ clock_tree_synthesis -buf_list $clock_tree_cells -root_buf $clock_trunk_cell \
 
 # Time the ports against the tree
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_modes
 estimate_parasitics -placement
 report_clock_latency
 report_corners
 
-# Repair setup and hold at both corners
+# Size the clock gates for their subtrees and keep them
+# Setup repair sizes a gate down for its enable path and leaves its clock output too weak for the wire to its
+# subtree, so each gate is sized by the first repair and held at that size from then on.
 repair_design -case_ports
+set clock_gates 0
+foreach inst [$block getInsts] {
+    if {[string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+        set_dont_touch [$inst getName]
+        incr clock_gates
+    }
+}
+puts "cts: $clock_gates clock gates kept at their size"
+
+# Repair setup, then the enables and other nets that setup repair left over their limits, then hold
 repair_timing -setup
+repair_design -case_ports
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize

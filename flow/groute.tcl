@@ -19,6 +19,8 @@ report_corners
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup
+repair_design -case_ports
+repair_test_nets
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 detailed_placement

@@ -2,11 +2,21 @@
 
 source flow/common.tcl
 open_stage build/place/scan_stitch.odb
+set block [ord::get_db_block]
+
+# Drop the placement regions
+# The legalizer keeps every cell that is not in a region's group out of the region, so port, repair and clock
+# buffers landed at its edge, up to 420 um from their loads. Global placement has already put the units in place.
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
 
 # Buffer the ports
 # buffer_ports passes over inputs held by case analysis, so test_mode and scan_en get theirs by hand.
 buffer_ports -inputs -outputs
-set block [ord::get_db_block]
 foreach port {test_mode scan_en} {
     set net [[$block findBTerm $port] getNet]
     insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_4 \
@@ -30,6 +40,22 @@ estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 check_placement -verbose
+
+# Keep the port buffers
+# Setup repair after the clock tree otherwise removes them where the logic behind a port has slack.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} continue
+    set inst [[lindex $iterms 0] getInst]
+    if {[string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
+        set_dont_touch [$inst getName]
+        incr port_buffers
+    }
+}
+puts "resize: $port_buffers port buffers kept"
 
 # Check that every placed cell reaches the grid
 check_power_grid -net $power_net
