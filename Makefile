@@ -114,7 +114,7 @@ bench:
 ci: bench place check-floorplan early equiv-place
 
 # Clock tree and routing, each reading the stage before
-flow_late := flow/corners.tcl $(flow_common) constraints/func.sdc
+flow_late := flow/corners.tcl $(flow_common) constraints/func.sdc constraints/shift.sdc
 inputs_cts := flow/cts.tcl $(flow_late) build/place/3_place.odb
 inputs_groute := flow/groute.tcl $(flow_late) build/cts/4_cts.odb
 inputs_droute := flow/droute.tcl $(flow_late) build/route/5_1_groute.odb
@@ -166,8 +166,9 @@ build/handoff/$(DESIGN)_%.lib: build/handoff/$(DESIGN).lef
 # The project's own checks run after the sign-off command, each whatever the others gave, and the target
 # fails if any of them does.
 OWN_CHECKS ?= check-floorplan scan-sim xcheck measure pins
+SIGNOFF_FLAGS ?=
 signoff: $(FINAL_GDS) doc/figures/routed.png handoff
-	status=0; signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	status=0; signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	echo "signoff: own checks $(OWN_CHECKS), status $$status"; exit $$status
 

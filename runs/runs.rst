@@ -68,6 +68,26 @@ area the standard-cell area without macros.
      - not run
      - 39,245
      - not kept
+   * - R3 regions dropped after placement, gates and port buffers kept, both modes timed, whole sign-off
+     - R1 with changed placement repair, clock tree, corner and global routing steps
+     - GDS, sign-off OPEN on the record alone
+     - 1.80
+     - 0.00
+     - 0.09
+     - 0
+     - 0
+     - 39,245
+     - 550,955
+   * - R4 trial, R3's steps with the pins in the neighbours' order and chains ending on reset flops
+     - the commit that spreads the pins in order, with R3's steps
+     - GDS, slack, electrical and clocks only
+     - 1.06
+     - 0.00
+     - 0.08
+     - 0
+     - not run
+     - 39,245
+     - not kept
    * - E1 limiter ECO on the routed base
      - the commit that adds the ECO layout script
      - GDS of the ECO, sign-off of lock, design, bench, frozen and equivalence
@@ -79,5 +99,5 @@ area the standard-cell area without macros.
      - 39,245 base, 282 added, 129 removed
      - not kept
 
-Records: *Trial netlist* (T1 to T3), *First routed pass* (R1 layout), *First whole sign-off* (R1 and R2)
-and *ECO on the routed base* (E1).
+Records: *Trial netlist* (T1 to T3), *First routed pass* (R1 layout), *First whole sign-off* (R1 and R2),
+*Closing the layout misses* (R3 and R4) and *ECO on the routed base* (E1).
