@@ -5,15 +5,17 @@ Cocoa-EXC is delivered as one hardened level, ``cocoa_exc``, for the
 damper's beam-processing chip, which carries four copies, one for each beam
 and plane. Each copy sits in the kick path between the feedback filter on
 its north edge and the kicker drive on its south edge, on a strip of about
-5.1 mm by 1.13 mm (an estimate until the first layout, see
-*Cocoa-EXC physical plan*, section *Outline*). Two revisions ship, the base
+5.07 mm by 1.16 mm (die), see *Cocoa-EXC physical plan*, section
+*Outline*. Two revisions ship, the base
 and the ECO, with the same outline, pins and supply straps.
 
 Views
 -----
 
-``make handoff`` builds the views of both revisions from a clean checkout.
-The flow has not produced them yet.
+``make handoff`` builds the views of the base revision from a clean
+checkout under ``build/handoff/``. They are build outputs and are not kept in
+the repository. The ECO revision's layout comes from ``make eco-gds`` and has
+no hand-off target yet.
 
 .. list-table::
    :header-rows: 1
@@ -23,22 +25,22 @@ The flow has not produced them yet.
      - Status
    * - GDS
      - Full layout, SRAMs merged
-     - Not yet produced
+     - Built by ``make handoff``
    * - LEF
      - Outline, signal pins, supply pins on met5 and obstructions
-     - Not yet produced
+     - Built by ``make handoff``
    * - Liberty
      - One file per corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95)
-     - Not yet produced
+     - Built by ``make handoff``
    * - Netlist
      - Routed gate-level Verilog, with the kit's cells and SRAMs
-     - Not yet produced
+     - Built by ``make handoff``
    * - SPEF
      - One file per corner (max RC, typical, min RC)
-     - Not yet produced
+     - Built by ``make handoff``
    * - SDC
      - One file per mode (``func`` and ``shift``)
-     - Not yet produced
+     - Built by ``make handoff``
 
 The SRAMs have a typical Liberty only, so the block's timing through them at
 the slow and fast corners is an estimate. No port path passes through an
@@ -103,8 +105,10 @@ The north and south pins lie in one span above and below the kick corridor.
 The flow writes a pin order file for each neighbour from the layout, listing
 that edge's pins in order with their positions. The files are committed in
 ``doc/pins/`` together with the script that generates them, and say so in
-their first line. They are not there yet. The ECO keeps every pin in place,
-so the same files hold for both revisions.
+their first line (``make pins``). The pins of each edge run west to east in
+the order of their names and bits, evenly spread over the kick corridor, 10.9
+um apart on the north edge and 17.2 um apart on the south edge, all on met2.
+The ECO keeps every pin in place, so the same files hold for both revisions.
 
 Port timing
 -----------
@@ -215,11 +219,11 @@ you shift and capture. ``scan_en`` selects shift.
    * - 0 to 6
      - ``bunch_clk``
      - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - To be measured
+     - 888 flops in chains 0 to 5 and 889 in chain 6
    * - 7
      - ``hclk``
      - ``scan_in[7]``, ``scan_out[7]``
-     - To be measured
+     - 104 flops
 
 The SRAMs are not on the chains. The ECO puts its new flops on existing
 chains, so the chain lengths of the two revisions can differ.

@@ -257,3 +257,12 @@ Sizing
 ``TAPS`` is the number of filter taps, 24 to 32, planned 32. It sets the
 filter trees and the number of coefficient registers. The history word stays
 32 bits whatever ``TAPS`` is.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 69017a4, whose tap count and register read
+path the first placement decided. The first routed layouts and the whole
+sign-off asked for no RTL change. From the freeze on, an RTL change of the
+base needs a reason from a report, a review or a failing test, written in
+its commit, and the ECO changes the RTL only through its patch.
