@@ -49,9 +49,10 @@ SRAM, because every read data bus is registered beside its macro.
 Supplies
 --------
 
-The block has two supply pins, ``vccd1`` and ``vssd1``, the names that the
-kit's SRAMs use. They are the block's met5 straps, which run horizontally
-along its whole length. Connect your met5 straps to them at the same
+The block has two supply pins, ``VDD`` and ``VSS``, which join the cells'
+``VPWR`` and ``VGND`` and the SRAMs' ``vccd1`` and ``vssd1``. They are the
+block's 42 met5 straps of each net, which run horizontally along its whole
+length. Connect your met5 straps to them at the same
 positions, which the LEF gives. The block uses met1 to met4 for its signals
 and met5 for its grid, so plan no chip signal across it.
 
@@ -68,11 +69,12 @@ own budget must leave room for the block's share.
    * - Supply
      - 1.80 V typical
    * - Drop inside the block, per rail
-     - At most 54 mV, measured figure to be measured
+     - At most 54 mV; 0.85 mV on the worse rail (run R5)
    * - Power, cells and macros
-     - To be measured, from the workload's activity
+     - 96.5 mW on the workload's activity, 74 mW of it taken for the SRAMs
+       (run R5)
    * - Strap pitch and positions
-     - In the LEF, not yet produced
+     - In the LEF that ``make handoff`` writes
 
 Pins and neighbours
 -------------------
@@ -144,7 +146,10 @@ characterized with a ``sky130_fd_sc_hd__buf_2`` driver and a load of 15 fF.
      - None
      - Asynchronous
 
-The block's own slack on these paths is to be measured.
+In run R5 the block's own worst setup slack at ss_100C_1v60 is 4.04 ns on
+the north inputs, 4.92 ns on the south outputs, 4.92 ns on the AHB inputs
+and 8.01 ns on the AHB outputs, and its worst hold slack at ff_n40C_1v95 is
+0.22, 0.23, 0.09 and 0.25 ns.
 
 Clocks
 ------
@@ -165,8 +170,8 @@ Clocks
      - West edge, fabric end
      - AHB front end, the bridge's fabric side and the fabric status
 
-In scan shift both clocks run at 20 MHz. The insertion delay and skew of
-each clock are to be measured. Both clocks must run during every reset.
+In scan shift both clocks run at 20 MHz. In run R5 the mean insertion delay
+is 5.04 ns for ``bunch_clk`` and 1.18 ns for ``hclk`` at ss_100C_1v60. Both clocks must run during every reset.
 
 Resets
 ------

@@ -10,8 +10,8 @@ fill the east end in two rows that face each other across a channel, and the
 noise logic lies between them and the kick corridor. The ECO revision,
 ``cocoa_exc_eco``, keeps this floorplan, its clock tree, macros and pins.
 
-The functions behind the units are in *Cocoa-EXC specification*. Figures that
-only a run can give are marked *to be measured*. The flop figures below are
+The functions behind the units are in *Cocoa-EXC specification*. A measured
+figure names the run that gave it (*Runs*). The flop figures below are
 read from the kit's Liberty for a scan flop at ss_100C_1v60, and the macro
 sizes from the kit's LEF.
 
@@ -105,19 +105,19 @@ directly. In scan shift both clocks run at 20 MHz, and the scan ports get
    * - North pin to input register
      - 5.0 ns
      - 6.11 ns
-     - To be measured
+     - 4.04 ns setup at ss, 0.22 ns hold at ff (run R5)
    * - Output register to south pin
      - 5.0 ns
      - 6.00 ns
-     - To be measured
+     - 4.92 ns setup at ss, 0.23 ns hold at ff (run R5)
    * - AHB input to register
      - 10 ns
      - 8.51 ns
-     - To be measured
+     - 4.92 ns setup at ss, 0.09 ns hold at ff (run R5)
    * - Register to AHB output
      - 10 ns
      - 8.40 ns
-     - To be measured
+     - 8.01 ns setup at ss, 0.25 ns hold at ff (run R5)
 
 Outline
 -------
@@ -287,11 +287,11 @@ Power grid
 The grid has met1 rails along the cell rows, met4 vertical straps and met5
 horizontal straps. Over the macros only met5 runs, with vias down to the
 macros' met4 ``vccd1`` and ``vssd1`` pins. The block's supply pins are its
-met5 straps, on the nets ``vccd1`` and ``vssd1``.
+met5 straps, on the nets ``VDD`` and ``VSS``.
 
 Static drop is held within 3% per rail, with 5 mW taken for each SRAM::
 
-   3% x 1.80 V = 54 mV on vccd1, and the same on vssd1
+   3% x 1.80 V = 54 mV on VDD, and the same on VSS
    8 SRAMs x 5 mW = 40 mW, or 22 mA at 1.80 V
 
 The cells' power comes from the workload's activity.
@@ -304,13 +304,10 @@ The cells' power comes from the workload's activity.
      - Measured
    * - Power of cells and macros
      - None
-     - To be measured
-   * - Drop on ``vccd1``
-     - 54 mV
-     - To be measured
-   * - Drop on ``vssd1``
-     - 54 mV
-     - To be measured
+     - 96.5 mW, of which 74 mW for the SRAMs (run R5)
+   * - Drop on ``VDD`` and ``VSS``
+     - 54 mV each
+     - 0.85 mV on the worse rail (run R5)
 
 Clocks
 ------
@@ -322,21 +319,30 @@ interface registers beside it. ``hclk`` has a small tree of its own at the
 fabric end. The two clocks are asynchronous, and only the register bridge
 crosses between them.
 
+In run R5 the tree builder moved and copied the hand-placed trunk buffers,
+so the bunch clock's root stands at x 1,389 um rather than at the west pin,
+and the tree balances every register to a mean insertion of 5.04 ns at the
+slow corner. Every clock limit of the sign-off is met, but the trunk is not
+the one drawn here. The figures below are from run R5.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - ``bunch_clk``
      - ``hclk``
-   * - Insertion delay
-     - To be measured
-     - To be measured
-   * - Skew
-     - To be measured
-     - To be measured
-   * - Skew among port registers
-     - To be measured
-     - To be measured
+   * - Mean insertion delay at ss, tt and ff
+     - 5.04, 2.81 and 1.88 ns
+     - 1.18, 0.65 and 0.43 ns
+   * - Skew over every register at ss
+     - 0.23 ns
+     - not reported apart
+   * - Port registers, farthest from the mean at ss
+     - 0.07 ns (limit 0.5 ns)
+     - 0.06 ns (limit 0.6 ns)
+   * - Clock-pin slew at tt, worst
+     - 110 ps (limit 150 ps)
+     - within the same figure
 
 Scan and clock gating
 ---------------------

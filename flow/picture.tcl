@@ -9,10 +9,10 @@ foreach master $sram_masters {
 }
 read_def build/place/$design.def
 
-# Draw cells, macros and pins without wires, at about 1,200 pixels along the strip
+# Draw cells, macros and pins without wires, at about 2,000 pixels along the strip
 set die [[ord::get_db_block] getDieArea]
 set length [expr {double([$die dx]) / [[ord::get_db_block] getDefUnits]}]
-save_image -resolution [expr {$length / 1200.0}] \
+save_image -resolution [expr {$length / 2000.0}] \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
     doc/figures/placed.png

@@ -98,6 +98,27 @@ area the standard-cell area without macros.
      - 0
      - 39,245 base, 282 added, 129 removed
      - not kept
+   * - R5 whole sign-off from a clean checkout, with --record
+     - d2365b2
+     - GDS, sign-off FAIL on the record alone (no figures yet), own checks PASS
+     - 1.06
+     - 0.00
+     - 0.08
+     - 0
+     - 0
+     - 39,245
+     - 536,687
+   * - R6 whole sign-off of R5's layout with the recorded figures
+     - 6416a8d
+     - GDS, sign-off PASS, own checks PASS
+     - 1.06
+     - 0.00
+     - 0.08
+     - 0
+     - 0
+     - 39,245
+     - 536,687
 
 Records: *Trial netlist* (T1 to T3), *First routed pass* (R1 layout), *First whole sign-off* (R1 and R2),
-*Closing the layout misses* (R3 and R4) and *ECO on the routed base* (E1).
+*Closing the layout misses* (R3 and R4), *ECO on the routed base* (E1) and *Sign-off from a clean
+checkout* (R5 and R6).

@@ -1,0 +1,62 @@
+Sign-off from a clean checkout
+==============================
+
+R5 ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone at d2365b2, with an empty build
+folder. The flow rebuilt everything from synthesis to the GDS and the hand-off views in about 2 minutes,
+the sign-off command took 29 minutes, and the project's own checks followed::
+
+   PASS  slack        48 of 48 items passed, 261 s
+   PASS  clocks       16 of 16 items passed, 447 s
+   PASS  electrical   19 of 19 items passed, 251 s
+   PASS  drc          3 of 3 items passed, 1700 s
+   PASS  lvs          11 of 11 items passed, 1000 s
+   FAIL  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL cocoa_exc (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+   check_floorplan: PASS
+   scan_shift: PASS, 8 chains flushed
+   power_up: PASS, no control output unknown in 1200 bunch clocks after reset
+   measure: PASS at the slow corner
+   measure: PASS at the fast corner
+   pin_order: PASS
+
+The record failed only because the pending list still held its row while ``--record`` wrote the figures
+in place of comparing them. The figures went into ``runs/signoff.csv`` and the row left the pending list.
+R6 then ran ``make signoff`` again in the same clone at 6416a8d. Every stage was up to date, so only
+the sign-off command and the own checks ran::
+
+   PASS  slack        48 of 48 items passed, 223 s
+   PASS  clocks       16 of 16 items passed, 405 s
+   PASS  electrical   19 of 19 items passed, 218 s
+   PASS  drc          3 of 3 items passed, 1862 s
+   PASS  lvs          11 of 11 items passed, 1033 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cocoa_exc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff: own checks check-floorplan scan-sim xcheck measure pins, status 0
+
+.. list-table:: Main figures of R5
+   :header-rows: 1
+
+   * - Figure
+     - func
+     - shift
+   * - Setup slack, ss_100C_1v60
+     - 1.063 ns
+     - 9.564 ns
+   * - Setup slack, tt_025C_1v80
+     - 4.380 ns
+     - 10.972 ns
+   * - Setup slack, ff_n40C_1v95
+     - 4.734 ns
+     - 11.533 ns
+   * - Hold slack, ss, tt and ff
+     - 0.233, 0.141 and 0.084 ns
+     - 0.233, 0.141 and 0.084 ns
+
+Other figures of R5: 39,245 cells at synthesis, 536,687 um2 of cells routed, 48.1% utilization, clock
+insertion 5.04 ns on the mean with 0.23 ns of skew and the port registers within 0.13 ns of the mean,
+clock-pin slew 110 ps at typical, 96.5 mW on the workload with 74 mW for the SRAMs, and 0.85 mV (0.05%) of
+static drop on the worse rail.
+
+The SRAM timing views are typical only, so every path through a macro is an estimate at the slow and the
+fast corner. The ``rtl`` check rests on 20,000 random cycles for 793 of its 19,377 compare points, as its
+note says. Three drawn mutants survived, and the testbench's own notes list them.
