@@ -89,3 +89,19 @@ the resynthesized revision meets stage A only by rebuilding the index and select
 The slew limit is met to 0.00 ns at ``load_slew20726``. The proof by ``make eco-equiv`` is undecided,
 so it fails. Not run: the whole sign-off of the ECO, the scan shift simulation on the ECO netlist with
 ``build/eco/final/scan_chains.rpt``, and the proof of the base's final netlist under the same job.
+
+E2 on the signed-off base
+-------------------------
+
+E2 ran ``make eco-layout eco-gds THREADS=4`` on the layout of R5, in the clean clone that gave R6. The
+script found every register, leaf and chain by query as before, and placed its 195 cells, but the repair of
+the ECO's nets resized cells where the rows were full ("233 sites short"), and the final placement check
+stopped the run::
+
+   u_limiter.kick_sum_54 (sky130_fd_sc_hd__nor2_2) overlaps u_limiter._35497_ (sky130_fd_sc_hd__xnor2_1)
+   u_limiter.kick_sum_177 (sky130_fd_sc_hd__o21ai_2) overlaps TAP_TAPCELL_ROW_178_16543 (sky130_fd_sc_hd__tapvpwrvgnd_1)
+   [WARNING DRT-9910] 7 violations are left after 11 rounds; this layout does not close.
+
+Setup TNS at the slow corner was -31.46 ns before the stop. The ECO stage therefore does not yet run on the
+signed-off base: the upsized cells need legal sites, and stage A's timing (review row F4) is open as before.
+

@@ -118,7 +118,17 @@ area the standard-cell area without macros.
      - 0
      - 39,245
      - 536,687
+   * - E2 limiter ECO on the signed-off base R5
+     - 7aa9369
+     - stopped at the ECO's final placement check
+     - not timed
+     - -31.46
+     - 0.08
+     - 0
+     - 7
+     - 39,245 base, 195 added before repair
+     - not kept
 
 Records: *Trial netlist* (T1 to T3), *First routed pass* (R1 layout), *First whole sign-off* (R1 and R2),
-*Closing the layout misses* (R3 and R4), *ECO on the routed base* (E1) and *Sign-off from a clean
+*Closing the layout misses* (R3 and R4), *ECO on the routed base* (E1 and E2) and *Sign-off from a clean
 checkout* (R5 and R6).
