@@ -344,6 +344,9 @@ Resets
      - 4 ``bunch_clk`` cycles, for the two-stage reset synchronizer and the
        bridge's view of the reset
      - Two clocks of synchronizer, then the memory clear of 1,024 clocks.
+       The first sample taken is the one presented at the third rising edge
+       of ``bunch_clk`` after ``bunch_rst_n`` rises, and samples at the first
+       two edges are lost.
        Kicks pass with zero noise from the first sample. Bunch-domain AHB
        accesses get ERROR until ``FABRIC_STATUS.bunch_ready`` is 1
    * - ``hresetn`` alone

@@ -302,7 +302,8 @@ def limiter_extremes(case):
 
 
 def delay_change(case):
-    """Delay 0 -> 15 -> 0 during traffic, and a servo-class train at delay 15."""
+    """Delay 0 -> 15 -> 0 -> 7 -> 8 during traffic, a servo-class train at delay 15, and a
+    gain table taken at delay 8."""
     coefficients = case.coefficients()
     classes = {1: (0x7000, 0), 2: (0xA000, 1)}
     mask = {}
@@ -312,20 +313,28 @@ def delay_change(case):
     case.unlocked(mask, kick_mode=2)
     busy = {"every": 1}
     sparse = {"every": 11}
-    for _ in range(5):
+    for _ in range(6):
         case.turn([(60, 900, sparse), (1200, 2280, sparse)], kick_mode=2, **busy)
     case.run(80, tag=0, marker=True, kick_mode=2)
     slot = case.writes(case.at(0, 100), [(m.SERVO_CONTROL, 0x10)])
     slot = case.writes(slot, case.settings_writes(coefficients, classes, delay=0))
     case.write(slot, m.COMMIT, 1)
-    for turn, delay in ((1, 15), (2, 0), (3, 7)):
+    # The change to 8 empties the line, and the sample of slot 0 leaves eight slots after the mark
+    for turn, delay in ((1, 15), (2, 0), (3, 7), (4, 8)):
         slot = case.writes(case.at(turn, 1500), case.settings_writes(delay=delay))
         slot = case.read(slot, m.STATUS, mask=0xF00)
         case.write(slot, m.COMMIT, 1)
-    for turn in (2, 3, 4):
+    for turn in (2, 3, 4, 5):
         slot = case.at(turn, 1300)
         for address in (m.SERVO_SUM_HI, m.SERVO_SUM_LO, m.STATUS):
             slot = case.read(slot, address, mask=0xF00 if address == m.STATUS else 0xFFFFFFFF)
+
+    # A gain table alone at delay 8 applies from the kick of slot 0 on, when the mark
+    # reaches the limiter with that sample.
+    slot = case.writes(case.at(5, 1500), case.settings_writes(gains=[0x3000] * 32))
+    slot = case.write(slot, m.COMMIT, 1)
+    case.read(slot, m.STATUS, mask=0xF04)
+    case.read(case.at(6, 40), m.STATUS, mask=0xF04)
 
 
 def servo(case):

@@ -155,6 +155,38 @@ module cocoa_exc_tb;
         end
     endtask
 
+    // Present samples for capture at the second and third bunch_clk edges after the
+    // release of bunch_rst_n. The synchronizer holds the bunch registers through the
+    // second edge, so only the third-edge sample may leave as a kick.
+    localparam logic [11:0] LOST_TAG = 12'hA51;
+    localparam logic [11:0] TAKEN_TAG = 12'h3C7;
+
+    task automatic probe_release();
+        probe_open = 1'b1;
+        probe_tags.delete();
+        bunch_rst_n = 1'b1;
+        bunch_clocks(1);
+        u_north.present_probe(LOST_TAG);
+        bunch_clocks(1);
+        u_north.present_probe(TAKEN_TAG);
+        bunch_clocks(1);
+        u_north.end_probe();
+        fork
+            begin
+                // close the window before the first kick of the program can leave
+                bunch_clocks(6);
+                probe_open = 1'b0;
+                if (probe_tags.size() != 1 || probe_tags[0] != TAKEN_TAG) begin
+                    fail($sformatf("reset release: %0d kicks, tags %p, expected tag 'h%0h only",
+                                   probe_tags.size(), probe_tags, TAKEN_TAG));
+                end else begin
+                    $display("%t reset release: third-edge sample taken, second-edge one lost",
+                             $realtime);
+                end
+            end
+        join_none
+    endtask
+
     // bus operations from the case file
     logic [127:0] ops [0:8191];
 
@@ -511,8 +543,8 @@ module cocoa_exc_tb;
         hclk_cycles(6);
         hresetn = 1'b1;
         bunch_clocks(4);
-        bunch_rst_n = 1'b1;
-        bunch_clocks(4);
+        probe_release();
+        bunch_clocks(1);
         driver_start = 1'b1;
 
         run_ops(stop_now);

@@ -76,6 +76,10 @@ package cocoa_exc_tb_pkg;
     int unsigned error_count;
     int unsigned kicks_checked;
 
+    // kicks of the reset release probe, kept out of the expected stream
+    bit probe_open;
+    logic [11:0] probe_tags [$];
+
     function automatic void fail(string message);
         error_count++;
         $display("%t ERROR %s", $realtime, message);

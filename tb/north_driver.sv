@@ -61,6 +61,20 @@ module north_driver (
         #1;
     endtask
 
+    // Hold a probe sample of kick 0 until end_probe
+    task automatic present_probe(input logic [11:0] probe_tag);
+        kick = 16'h0;
+        position = 16'h0;
+        tag = probe_tag;
+        turn = 1'b0;
+        valid = 1'b1;
+    endtask
+
+    task automatic end_probe();
+        valid = 1'b0;
+        tag = 12'h0;
+    endtask
+
     task automatic play_run(input logic [63:0] word);
         int slots;
         int every;

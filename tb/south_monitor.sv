@@ -170,7 +170,9 @@ module south_monitor (
             fail($sformatf("drive_kick or drive_tag changed between kicks at edge %0d",
                            bunch_edges));
         end
-        if (armed && valid && rst_n && mismatches < 20) begin
+        if (armed && valid && rst_n && probe_open) begin
+            probe_tags.push_back(tag);
+        end else if (armed && valid && rst_n && mismatches < 20) begin
             check_kick(tag, kick);
         end
         last_valid = valid;
