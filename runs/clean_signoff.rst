@@ -60,3 +60,11 @@ static drop on the worse rail.
 The SRAM timing views are typical only, so every path through a macro is an estimate at the slow and the
 fast corner. The ``rtl`` check rests on 20,000 random cycles for 793 of its 19,377 compare points, as its
 note says. Three drawn mutants survived, and the testbench's own notes list them.
+
+R7 ran ``make signoff`` once more in the same clone at 225fb77, after the testbench gained the checks that
+catch two of the surviving mutants. The layout was up to date, so the sign-off command and the own checks
+ran alone, and both passed again::
+
+   SIGNOFF PASS cocoa_exc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff: own checks check-floorplan scan-sim xcheck measure pins, status 0
+

@@ -88,6 +88,16 @@ area the standard-cell area without macros.
      - not run
      - 39,245
      - not kept
+   * - R7 whole sign-off of R5's layout with the two new mutant checks in the testbench
+     - 225fb77
+     - GDS, sign-off PASS, own checks PASS
+     - 1.06
+     - 0.00
+     - 0.08
+     - 0
+     - 0
+     - 39,245
+     - 536,687
    * - E1 limiter ECO on the routed base
      - the commit that adds the ECO layout script
      - GDS of the ECO, sign-off of lock, design, bench, frozen and equivalence
@@ -131,4 +141,4 @@ area the standard-cell area without macros.
 
 Records: *Trial netlist* (T1 to T3), *First routed pass* (R1 layout), *First whole sign-off* (R1 and R2),
 *Closing the layout misses* (R3 and R4), *ECO on the routed base* (E1 and E2) and *Sign-off from a clean
-checkout* (R5 and R6).
+checkout* (R5 to R7).
