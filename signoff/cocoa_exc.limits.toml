@@ -76,3 +76,9 @@ max = 2.0
 [[goal]]
 figure = "bench_kick_latency_clocks"
 max = 5
+
+# Outline: 45% starting utilization of cells and macros at 24 taps (44% to 46%), about 4.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 5750000
+max = 6000000
