@@ -1,5 +1,8 @@
 # Project checks on the layout under check
 
+# Log folder, which the ECO revision points at its own
+CHECK_LOGS ?= build/logs
+
 # Gate-level simulation with the kit's cell models, without their timing
 SIM_GATES = $(SIM_TOOL) sim --seed 1 -nospecify --threads $(THREADS) -DFUNCTIONAL -DUNIT_DELAY= $(GATE_MODELS)
 
@@ -12,24 +15,24 @@ check_log = status=$$?; grep -E '^($(2): |FATAL|poppy: error|Error)' $(1) || tai
 # where a chain passes between flops behind different clock gates. Here and in Icarus every chain gave its
 # stitched length.
 scan-sim: $(CHECK_NETLIST) $(SCAN_CHAINS_REPORT)
-	@mkdir -p build/logs
+	@mkdir -p $(CHECK_LOGS)
 	@if grep -vqE '^chain [0-9]+ clock [^ ]+ length [0-9]+ first [^ ]+ last [^ ]+$$' $(SCAN_CHAINS_REPORT); then \
 	    echo "scan-sim: unread line in $(SCAN_CHAINS_REPORT)"; exit 1; fi
 	$(SIM_GATES) --top scan_shift_tb $(CHECK_NETLIST) tb/scan_shift_tb.sv \
-	    $$(awk '{ printf "+length%s=%s ", $$2, $$6 }' $(SCAN_CHAINS_REPORT)) > build/logs/scan_sim.log 2>&1; \
-	    $(call check_log,build/logs/scan_sim.log,scan_shift)
+	    $$(awk '{ printf "+length%s=%s ", $$2, $$6 }' $(SCAN_CHAINS_REPORT)) > $(CHECK_LOGS)/scan_sim.log 2>&1; \
+	    $(call check_log,$(CHECK_LOGS)/scan_sim.log,scan_shift)
 
 # Reset the netlist under check from unknown state and watch its control outputs
 xcheck: $(CHECK_NETLIST)
-	@mkdir -p build/logs
-	$(SIM_GATES) --top power_up_tb $(CHECK_NETLIST) tb/power_up_tb.sv > build/logs/xcheck.log 2>&1; \
-	    $(call check_log,build/logs/xcheck.log,power_up)
+	@mkdir -p $(CHECK_LOGS)
+	$(SIM_GATES) --top power_up_tb $(CHECK_NETLIST) tb/power_up_tb.sv > $(CHECK_LOGS)/xcheck.log 2>&1; \
+	    $(call check_log,$(CHECK_LOGS)/xcheck.log,power_up)
 
 # Measure the layout under check at the slow and the fast corner
 measure: $(CHECK_DATABASE)
-	@mkdir -p build/logs
+	@mkdir -p $(CHECK_LOGS)
 	for corner in slow fast; do \
 	    MEASURE_DATABASE=$(CHECK_DATABASE) MEASURE_CORNER=$$corner MEASURE_CLOCK_TREE=$(MEASURE_CLOCK_TREE) \
-	        $(LAYOUT_RUN) scripts/measure.tcl > build/logs/measure_$$corner.log 2>&1; \
-	    $(call check_log,build/logs/measure_$$corner.log,measure) || exit 1; \
+	        $(LAYOUT_RUN) scripts/measure.tcl > $(CHECK_LOGS)/measure_$$corner.log 2>&1; \
+	    $(call check_log,$(CHECK_LOGS)/measure_$$corner.log,measure) || exit 1; \
 	done
