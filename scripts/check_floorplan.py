@@ -15,7 +15,8 @@ import sys
 SETTINGS = "flow/settings.tcl"
 FLOORPLAN_REPORT = "build/floorplan/floorplan.rpt"
 UTILIZATION_TOLERANCE_PCT = 2.0
-BUFFER_MASTER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$")
+BUFFER_MASTER = re.compile(r"sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$")
+INVERTER_MASTER = re.compile(r"sky130_fd_sc_hd__(inv|bufinv|clkinv)_\d+$")
 TIE_MASTER = re.compile(r"sky130_fd_sc_hd__conb_\d+$")
 CLOCK_GATE_MASTER = re.compile(r"sky130_fd_sc_hd__s?dlclkp_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO"}
@@ -213,6 +214,8 @@ def main():
         # Soft blockages take repair buffers and the ties of the port 1 pins at the gaps' far ends
         if master in sram_masters or BUFFER_MASTER.match(master) or TIE_MASTER.match(master) or master == settings["tap_cell"]:
             continue
+        if "__fill" in master or "decap" in master:
+            continue
         width, height = sizes.get(master, (0.0, 0.0))
         center_x, center_y = x + width / 2, y + height / 2
         for box in blockages:
@@ -235,13 +238,22 @@ def main():
             else:
                 loads.setdefault(net, []).append((instance, pin))
 
-    def sinks(net):
+    # Follow buffers and inverter pairs, which repair puts on scan and enable nets after placement
+    # Seen failing: in a copy of the final DEF with the net after input11964 joined to the second inverter of its
+    # pair, it printed "FAIL scan: u_regs.g_coef\[18\].entry1\[2\]$_DFF_PP0_ SCD sits behind an odd number of
+    # inverters" and exited with 1.
+    def sinks(net, inverted=False):
         found = []
         for instance, pin in loads.get(net, []):
-            if instance != "PIN" and BUFFER_MASTER.match(components[instance][0]) and pin == "A":
-                found += sinks(pin_net.get((instance, "X"), ""))
-            else:
+            master = components[instance][0] if instance != "PIN" else ""
+            if BUFFER_MASTER.match(master) and pin == "A":
+                found += sinks(pin_net.get((instance, "X"), ""), inverted)
+            elif INVERTER_MASTER.match(master) and pin == "A":
+                found += sinks(pin_net.get((instance, "Y"), ""), not inverted)
+            elif not inverted:
                 found.append((instance, pin))
+            elif pin in ("SCD", "SCE") or instance == "PIN":
+                check(False, "scan", f"{instance} {pin} sits behind an odd number of inverters")
         return found
 
     def clock_source(instance):
@@ -253,7 +265,7 @@ def main():
             if driver[0] == "PIN":
                 return driver[1]
             master = components[driver[0]][0]
-            if BUFFER_MASTER.match(master):
+            if BUFFER_MASTER.match(master) or INVERTER_MASTER.match(master):
                 net = pin_net.get((driver[0], "A"))
             elif CLOCK_GATE_MASTER.match(master):
                 net = pin_net.get((driver[0], "CLK"))
