@@ -7,7 +7,7 @@ set slow_rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky1
 
 # Clock tree
 # Leaves aim at 0.2 ns at the slow corner, which keeps the register clock pins near 0.12 ns at typical.
-set clock_trunk_cell sky130_fd_sc_hd__clkbuf_16
+set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_sink_slew 0.2
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*

@@ -62,7 +62,7 @@ foreach {edge y} [list north $die_top south 0] {
 }
 set_io_pin_constraint -pin_names [lsearch -all -inline -not $ports(west) $middle_pin] -region left:*
 
-# Bring the bunch clock in at the middle of the west edge, where its trunk starts
+# Bring the bunch clock in at the middle of the west edge
 place_pin -pin_name $middle_pin -layer $pin_layer_horizontal -location [list 0 [expr {$die_top / 2}]] \
     -force_to_die_boundary
 
