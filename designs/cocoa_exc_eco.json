@@ -17,6 +17,8 @@
     "build/eco/rtl/noise_scaler.sv",
     "build/eco/rtl/emittance_servo.sv",
     "build/eco/rtl/kick_delay.sv",
+    "build/eco/rtl/kick_split.sv",
+    "build/eco/rtl/kick_adder.sv",
     "build/eco/rtl/power_limiter.sv",
     "build/eco/rtl/cocoa_exc.sv"
   ],

@@ -1,11 +1,11 @@
 # Limiter ECO revision
 
 ECO_DIR := build/eco
-ECO_LINKS := Makefile design.json tools constraints flow signoff scripts eco
+ECO_LINKS := Makefile tools constraints flow signoff scripts eco
 ECO_NETLIST := $(ECO_DIR)/build/synth/$(DESIGN).v
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(DESIGN)_eco.json"))["files"]))')
 
-.PHONY: eco-rtl eco-tree eco-synth eco-place eco-equiv eco-count eco-timing eco-cases eco-layout eco-gds
+.PHONY: eco-rtl eco-tree eco-synth eco-place eco-equiv eco-timing eco-cases eco-layout eco-gds eco-signoff
 
 eco-rtl: $(ECO_DIR)/rtl/power_limiter.sv
 eco-synth: $(ECO_NETLIST)
@@ -21,9 +21,15 @@ $(ECO_DIR)/rtl/power_limiter.sv: $(wildcard rtl/*.sv) eco/power_limiter.patch
 	@echo "eco: patched $(ECO_DIR)/rtl/power_limiter.sv"
 
 # Link the rest of the checkout beside the patched RTL
-# The copy then runs the base's own rules, so it is synthesized and laid out exactly as the base is.
+# The copy then runs the base's own rules, so it is synthesized and laid out exactly as the base is. Its file
+# list is the ECO revision's, with the paths taken from inside the copy.
 eco-tree: $(ECO_DIR)/rtl/power_limiter.sv
 	@for name in $(ECO_LINKS); do ln -sfn $(CURDIR)/$$name $(ECO_DIR)/$$name; done
+	@python3 -c 'import json, sys; d = json.load(open("designs/$(DESIGN)_eco.json")); \
+	    d["files"] = [f.replace("$(ECO_DIR)/", "", 1) for f in d["files"]]; json.dump(d, sys.stdout, indent=2)' \
+	    > $(ECO_DIR)/design.json.new
+	@if cmp -s $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json; then rm $(ECO_DIR)/design.json.new; \
+	    else rm -f $(ECO_DIR)/design.json; mv $(ECO_DIR)/design.json.new $(ECO_DIR)/design.json; fi
 
 # Synthesize the ECO revision
 $(ECO_NETLIST): eco-tree FORCE
@@ -37,12 +43,6 @@ eco-cases:
 eco-place: eco-tree
 	$(MAKE) -C $(ECO_DIR) place
 
-# Count the instances that the ECO adds or removes
-ECO_INSTANCE_LIMIT := 400
-eco-count: build/synth/$(DESIGN).v $(ECO_NETLIST)
-	python3 eco/count_changes.py build/synth/$(DESIGN).v $(ECO_NETLIST) --limit $(ECO_INSTANCE_LIMIT) \
-	    --list $(ECO_DIR)/changes.txt
-
 # Time the loop stages of both revisions at placement
 eco-timing: place eco-place
 	@mkdir -p build/logs $(ECO_DIR)/build/logs
@@ -55,20 +55,22 @@ eco-timing: place eco-place
 	@echo "ECO revision"
 	@grep '^stage' $(ECO_DIR)/build/logs/stage_timing.log
 
-# Adder cone of the ECO netlist, for the patch of the routed base
-$(ECO_DIR)/patch/kick_sum.cells: $(ECO_NETLIST) eco/kick_cone.py
+# Adder cones of the ECO netlist, for the patch of the routed base
+ECO_CONES := $(ECO_DIR)/patch/kick_a.cells $(ECO_DIR)/patch/kick_b.cells
+$(ECO_DIR)/patch/kick_%.cells: $(ECO_NETLIST) eco/kick_cone.py
 	@mkdir -p $(@D)
-	python3 eco/kick_cone.py $(ECO_NETLIST) $@
+	python3 eco/kick_cone.py $* $(ECO_NETLIST) $@
 
 # ECO layout on the routed base
 ECO_FINAL := $(ECO_DIR)/final/$(DESIGN)
-ECO_LAYOUT_ENV = ECO_BASE=build/final/$(DESIGN).odb ECO_CONE=$(ECO_DIR)/patch/kick_sum.cells ECO_OUT=$(ECO_DIR)/final
+ECO_LAYOUT_ENV = ECO_BASE=build/final/$(DESIGN).odb ECO_CONE_A=$(ECO_DIR)/patch/kick_a.cells \
+    ECO_CONE_B=$(ECO_DIR)/patch/kick_b.cells ECO_OUT=$(ECO_DIR)/final
 
 eco-layout: $(ECO_FINAL).odb
 eco-gds: $(ECO_FINAL).gds
 
 # Patch, place and route the ECO on a copy of the base's final database
-$(ECO_FINAL).odb: build/final/$(DESIGN).odb $(ECO_DIR)/patch/kick_sum.cells eco/route_eco.tcl \
+$(ECO_FINAL).odb: build/final/$(DESIGN).odb $(ECO_CONES) eco/route_eco.tcl eco/stage_report.tcl \
     flow/corners.tcl flow/common.tcl flow/settings.tcl constraints/func.sdc
 	@mkdir -p $(ECO_DIR)/final $(ECO_DIR)/logs
 	$(ECO_LAYOUT_ENV) $(LAYOUT_RUN) eco/route_eco.tcl > $(ECO_DIR)/logs/route_eco.log 2>&1 \
@@ -84,3 +86,12 @@ $(ECO_FINAL).gds: $(ECO_FINAL).def $(SRAM_LEFS) flow/gds.py
 	@grep '^gds:' $(ECO_DIR)/logs/gds.log
 
 include tools/eco_equiv.mk
+include eco/checks.mk
+
+# Whole sign-off of the ECO revision
+# The sign-off command judges the ECO layout against the patched RTL, and the project's own checks follow,
+# each whatever the others gave.
+eco-signoff: $(ECO_FINAL).gds eco-cases eco-handoff
+	status=0; signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	echo "eco-signoff: status $$status"; exit $$status

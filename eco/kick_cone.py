@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Kick adder cone of the ECO netlist"""
+"""Kick adder cones of the ECO netlist"""
 
 import argparse
 import re
@@ -8,8 +8,20 @@ import sys
 INSTANCE = re.compile(r'^\s*(sky130\w+)\s+(\S+)\s*\(\s*$')
 PIN = re.compile(r'^\s*\.(\w+)\(\s*(.*?)\s*\),?\s*$')
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "SUM", "COUT"}
-BOUNDARY = re.compile(r'^u_limiter\.(prod_sel|f_d_q)\[(\d+)\]$')
-SUM_BITS = 18
+
+# Each cone: its end nets, named by a pattern over bit ranges, and the nets at which it starts
+CONES = {
+    "a": {
+        "ends": [("u_limiter.sel_q[{bit}]$_DFF_P_", "D", "sel_d", range(18)),
+                 ("u_limiter.sel_generate_q[{bit}]$_DFF_P_", "D", "generate_d", range(17)),
+                 ("u_limiter.sel_propagate_q[{bit}]$_DFF_P_", "D", "propagate_d", range(2, 17))],
+        "boundary": re.compile(r'^u_limiter\.(prod_sel|f_q)\[(\d+)\]$'),
+    },
+    "b": {
+        "ends": [("u_limiter.kick_sum[{bit}]", None, "kick_sum", range(18))],
+        "boundary": re.compile(r'^u_limiter\.(sel_q|sel_generate_q|sel_propagate_q)\[(\d+)\]$'),
+    },
+}
 
 
 def plain(name):
@@ -39,6 +51,7 @@ def read_netlist(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("stage", choices=sorted(CONES), help="loop stage of the cone")
     parser.add_argument("netlist", help="synthesized netlist of the ECO revision")
     parser.add_argument("out", help="cell list for the layout patch")
     arguments = parser.parse_args()
@@ -51,20 +64,32 @@ def main():
             if pin in OUTPUT_PINS:
                 driver[net] = name
 
-    # Walk back from every sel_q D pin to prod_sel and f_d_q
+    # Walk back from every end net to the cone's boundary
     # Any other register, port or constant inside the cone means that the RTL changed more than the adder.
+    stage = CONES[arguments.stage]
+    boundary = stage["boundary"]
     ends = {}
-    for bit in range(SUM_BITS):
-        register = f"u_limiter.sel_q[{bit}]$_DFF_P_"
-        if register not in cells:
-            sys.exit(f"kick_cone: no register {register}")
-        ends[cells[register][1]["D"]] = f"@sel_d[{bit}]"
+    for pattern, pin, label, bits in stage["ends"]:
+        for bit in bits:
+            name = pattern.format(bit=bit)
+            if pin is None:
+                net = name
+            elif name in cells:
+                net = cells[name][1][pin]
+            else:
+                sys.exit(f"kick_cone: no register {name}")
+            if net not in driver:
+                sys.exit(f"kick_cone: no driver of {net}")
+            if "$_" in driver[net] and pin is None:
+                print(f"kick_cone: {name} is the output of {driver[net]}, with no cell between")
+                continue
+            ends[net] = f"@{label}[{bit}]"
     cone = []
     seen = set()
     pending = list(ends)
     while pending:
         net = pending.pop()
-        if BOUNDARY.match(net):
+        if boundary.match(net):
             continue
         name = driver.get(net)
         if name is None:
@@ -83,17 +108,17 @@ def main():
     net_names = dict(ends)
     for name in cone:
         for pin, net in cells[name][1].items():
-            found = BOUNDARY.match(net)
+            found = boundary.match(net)
             if found:
                 net_names[net] = f"@{found.group(1)}[{found.group(2)}]"
             elif net not in net_names:
-                net_names[net] = f"u_limiter.kick_sum_n{len(net_names)}"
+                net_names[net] = f"u_limiter.kick_{arguments.stage}_n{len(net_names)}"
     with open(arguments.out, "w") as listing:
         for index, name in enumerate(sorted(cone)):
             kind, pins = cells[name]
             wiring = " ".join(f"{pin} {net_names[net]}" for pin, net in sorted(pins.items()))
-            print(f"{kind} u_limiter.kick_sum_{index} {wiring}", file=listing)
-    print(f"kick_cone: {len(cone)} cells between prod_sel, f_d_q and sel_q, written to {arguments.out}")
+            print(f"{kind} u_limiter.kick_{arguments.stage}_{index} {wiring}", file=listing)
+    print(f"kick_cone: {len(cone)} cells in the stage {arguments.stage.upper()} cone, written to {arguments.out}")
     return 0
 
 

@@ -3,7 +3,7 @@
 set ::clock_tree_built 1
 source flow/corners.tcl
 set base_database $::env(ECO_BASE)
-set cone_file $::env(ECO_CONE)
+set cone_files [list $::env(ECO_CONE_A) $::env(ECO_CONE_B)]
 set out_dir $::env(ECO_OUT)
 file mkdir $out_dir
 open_corners $base_database
@@ -56,10 +56,28 @@ proc signal_loads {net} {
     return $loads
 }
 
+# Take the fill out, and hold every placed cell
+# The detailed placer then moves only the cells that the ECO adds or resizes.
+set fill_removed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} {
+        odb::dbInst_destroy $inst
+        incr fill_removed
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        set held_in_place([$inst getName]) 1
+    }
+}
+puts "route_eco: $fill_removed fill cells removed, [array size held_in_place] cells held in place"
+
 # Open an incremental routing session ahead of the edits
 global_route -start_incremental
 set touched {}
 set added {}
+set new_flops {}
 set removed 0
 
 # Load x_q from the nets that load n_q
@@ -75,58 +93,6 @@ for {set bit 0} {$bit < 17} {incr bit} {
     lappend x_sources [$old_net getName]
     lappend touched [$new_net getName]
 }
-
-# Add f_d_q beside f_q, with the names and masters of f_q
-for {set bit 0} {$bit < 16} {incr bit} {
-    set f_reg [find_inst "u_limiter.f_q\[$bit\]\$_DFF_P_"]
-    set name [string map {f_q f_d_q} [$f_reg getName]]
-    set flop [odb::dbInst_create $block [$f_reg getMaster] $name]
-    if {$flop eq "NULL"} { error "route_eco: could not add $name" }
-    set f_net [pin_net $f_reg Q]
-    [$flop findITerm D] connect $f_net
-    set q_net [odb::dbNet_create $block [string map {f_q f_d_q} [$f_net getName]]]
-    [$flop findITerm Q] connect $q_net
-    set boundary(@f_d_q\[$bit\]) $q_net
-    lappend touched [$f_net getName] [$q_net getName]
-    lappend added $flop
-    lappend new_flops $flop
-}
-
-# Take sel_q's D pins off prod_sel
-for {set bit 0} {$bit < 18} {incr bit} {
-    set sel_reg [find_inst "u_limiter.sel_q\[$bit\]\$_DFF_P_"]
-    set select_net [pin_net $sel_reg D]
-    set boundary(@prod_sel\[$bit\]) $select_net
-    [$sel_reg findITerm D] disconnect
-    set sum_net [odb::dbNet_create $block "u_limiter.kick_sum\\\[$bit\\\]"]
-    [$sel_reg findITerm D] connect $sum_net
-    set boundary(@sel_d\[$bit\]) $sum_net
-    lappend touched [$select_net getName] [$sum_net getName]
-}
-
-# Add the adder cone of the ECO netlist between them
-set channel [open $cone_file r]
-set cone_lines [lsearch -all -inline -not [split [read $channel] \n] {}]
-close $channel
-foreach line $cone_lines {
-    set wiring [lassign $line master_name name]
-    set master [$db findMaster $master_name]
-    if {$master eq "NULL"} { error "route_eco: no master $master_name" }
-    set inst [odb::dbInst_create $block $master $name]
-    if {$inst eq "NULL"} { error "route_eco: could not add $name" }
-    foreach {pin net_name} $wiring {
-        if {[info exists boundary($net_name)]} {
-            set net $boundary($net_name)
-        } else {
-            set net [$block findNet $net_name]
-            if {$net eq "NULL"} { set net [odb::dbNet_create $block $net_name] }
-        }
-        [$inst findITerm $pin] connect $net
-        lappend touched [$net getName]
-    }
-    lappend added $inst
-}
-puts "route_eco: [llength $cone_lines] adder cells and [llength $new_flops] flops added"
 
 # Sweep the cells that fed x_q alone
 # Each net that has lost its last load takes its driver and its antenna diodes with it, back to the registers.
@@ -172,36 +138,172 @@ while {[llength $pending]} {
 }
 puts "route_eco: $removed cells swept ([join [lsort -stride 2 -index 1 -integer -decreasing $swept_masters] { }])"
 
+# Take sel_q's D pins off the selected product, and add the pair registers beside sel_q
+# All load from the stage A cone, on sel_q's master.
+for {set bit 0} {$bit < 18} {incr bit} {
+    set sel_reg [find_inst "u_limiter.sel_q\[$bit\]\$_DFF_P_"]
+    set select_net [pin_net $sel_reg D]
+    set boundary(@prod_sel\[$bit\]) $select_net
+    [$sel_reg findITerm D] disconnect
+    set sum_net [odb::dbNet_create $block "u_limiter.half_sum\\\[$bit\\\]"]
+    [$sel_reg findITerm D] connect $sum_net
+    set boundary(@sel_d\[$bit\]) $sum_net
+    set boundary(@sel_q\[$bit\]) [pin_net $sel_reg Q]
+    set flop_bit($sel_reg) $bit
+    lappend touched [$select_net getName] [$sum_net getName]
+    foreach {register label first} {sel_generate_q generate_d 0 sel_propagate_q propagate_d 2} {
+        if {$bit < $first || $bit > 16} continue
+        set name "u_limiter.$register\\\[$bit\\\]\$_DFF_P_"
+        set flop [odb::dbInst_create $block [$sel_reg getMaster] $name]
+        if {$flop eq "NULL"} { error "route_eco: could not add $name" }
+        set d_net [odb::dbNet_create $block "u_limiter.${label}\\\[$bit\\\]"]
+        [$flop findITerm D] connect $d_net
+        set q_net [odb::dbNet_create $block "u_limiter.$register\\\[$bit\\\]"]
+        [$flop findITerm Q] connect $q_net
+        set boundary(@$label\[$bit\]) $d_net
+        set boundary(@$register\[$bit\]) $q_net
+        set flop_bit($flop) $bit
+        lappend touched [$d_net getName] [$q_net getName]
+        lappend added $flop
+        lappend new_flops $flop
+    }
+}
+for {set bit 0} {$bit < 16} {incr bit} {
+    set boundary(@f_q\[$bit\]) [pin_net [find_inst "u_limiter.f_q\[$bit\]\$_DFF_P_"] Q]
+    lappend touched [$boundary(@f_q\[$bit\]) getName]
+}
+
+# Add the cones of the ECO netlist
+# Stage A forms the half sums and carries, stage B resolves the carries into kick_sum.
+set cone_cells 0
+foreach cone_file $cone_files {
+    set channel [open $cone_file r]
+    set cone_lines [lsearch -all -inline -not [split [read $channel] \n] {}]
+    close $channel
+    foreach line $cone_lines {
+        set wiring [lassign $line master_name name]
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} { error "route_eco: no master $master_name" }
+        set inst [odb::dbInst_create $block $master $name]
+        if {$inst eq "NULL"} { error "route_eco: could not add $name" }
+        foreach {pin net_name} $wiring {
+            if {[info exists boundary($net_name)]} {
+                set net $boundary($net_name)
+            } elseif {[string match @kick_sum* $net_name]} {
+                set bit [string range $net_name 10 end-1]
+                set net [odb::dbNet_create $block "u_limiter.kick_sum\\\[$bit\\\]"]
+                set boundary($net_name) $net
+            } elseif {[string match @* $net_name]} {
+                error "route_eco: unknown boundary $net_name in $cone_file"
+            } else {
+                set net [$block findNet $net_name]
+                if {$net eq "NULL"} { set net [odb::dbNet_create $block $net_name] }
+            }
+            [$inst findITerm $pin] connect $net
+            lappend touched [$net getName]
+        }
+        lappend added $inst
+        set is_cone($inst) 1
+        incr cone_cells
+    }
+}
+puts "route_eco: $cone_cells cone cells and [llength $new_flops] flops added"
+
+# Tell whether a buffer or inverter leads to a scan input, a few cells deep
+proc leads_to_scan {inst depth} {
+    if {![regexp {buf|dly|inv} [[$inst getMaster] getName]]} { return 0 }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "SCD"} { return 1 }
+            if {$depth > 0 && [leads_to_scan [$iterm getInst] [expr {$depth - 1}]]} { return 1 }
+        }
+    }
+    return 0
+}
+
+# Move the loads of sel_q to kick_sum
+# Scan links stay on sel_q. A buffer that leads to one stays too, and its other loads move.
+proc move_loads {net sum_net} {
+    global is_cone
+    set moved 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[info exists is_cone($inst)] || [is_physical $inst]} continue
+        if {[[$iterm getMTerm] getName] eq "SCD"} continue
+        if {[leads_to_scan $inst 16]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    incr moved [move_loads [$output getNet] $sum_net]
+                }
+            }
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $sum_net
+        incr moved
+    }
+    return $moved
+}
+
+set moved_loads 0
+for {set bit 0} {$bit < 18} {incr bit} {
+    if {![info exists boundary(@kick_sum\[$bit\])]} continue
+    set q_net $boundary(@sel_q\[$bit\])
+    set sum_net $boundary(@kick_sum\[$bit\])
+    incr moved_loads [move_loads $q_net $sum_net]
+    lappend touched [$q_net getName] [$sum_net getName]
+}
+puts "route_eco: $moved_loads loads moved from sel_q to kick_sum"
+
 # Aim each new cell at the cells on its nets
-# The adder starts at the middle of sel_q and moves ten times to the mean of its neighbours, without the pull
-# of f_d_q. Then each f_d_q goes to the mean of its adder loads, so that the late prod_sel nets stay short and
-# the long wire lies on the early path from f_q.
+# Stage A's cells and the new flops go to the sel_q register of their bit, where the late selected product
+# already ends; the kick comes from f_q a clock early, so its long wires cost nothing. Stage B's cells start
+# at the middle of sel_q and move ten times to the mean of their neighbours.
 set sel_centers {}
 for {set bit 0} {$bit < 18} {incr bit} {
-    lappend sel_centers [center [find_inst "u_limiter.sel_q\[$bit\]\$_DFF_P_"]]
+    set sel_center($bit) [center [find_inst "u_limiter.sel_q\[$bit\]\$_DFF_P_"]]
+    lappend sel_centers $sel_center($bit)
 }
 set start_x [expr {[tcl::mathop::+ {*}[lmap point $sel_centers { lindex $point 0 }]] / 18}]
 set start_y [expr {[tcl::mathop::+ {*}[lmap point $sel_centers { lindex $point 1 }]] / 18}]
+set stage_b_cells {}
+set stage_a_inner {}
 foreach inst $added {
     set place($inst) [list $start_x $start_y]
-}
-foreach flop $new_flops {
-    set is_flop($flop) 1
+    set aim_bit ""
+    if {[info exists flop_bit($inst)]} { set aim_bit $flop_bit($inst) }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+        foreach {label first last} {sel_d 0 17 generate_d 0 16 propagate_d 2 16} {
+            for {set bit $first} {$bit <= $last} {incr bit} {
+                if {$net eq $boundary(@$label\[$bit\])} { set aim_bit $bit }
+            }
+        }
+    }
+    if {$aim_bit ne ""} {
+        set place($inst) $sel_center($aim_bit)
+    } elseif {[string match u_limiter.kick_a_* [$inst getName]]} {
+        lappend stage_a_inner $inst
+    } else {
+        lappend stage_b_cells $inst
+    }
 }
 
-proc pull {inst skip_flops} {
-    global place is_flop
+proc pull {inst} {
+    global place
     set sum_x 0
     set sum_y 0
     set count 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        if {!$skip_flops && [[$iterm getMTerm] getName] eq "D"} continue
         foreach other [$net getITerms] {
             set neighbour [$other getInst]
             if {$neighbour eq $inst || [is_physical $neighbour]} continue
-            if {$skip_flops && [info exists is_flop($neighbour)]} continue
             if {[info exists place($neighbour)]} {
                 lassign $place($neighbour) x y
             } else {
@@ -216,143 +318,80 @@ proc pull {inst skip_flops} {
 }
 
 for {set round 0} {$round < 10} {incr round} {
-    foreach inst $added {
-        if {![info exists is_flop($inst)]} { pull $inst 1 }
+    foreach inst [concat $stage_a_inner $stage_b_cells] {
+        pull $inst
     }
 }
-foreach flop $new_flops {
-    pull $flop 0
-}
+puts "route_eco: [expr {[llength $added] - [llength $stage_b_cells] - [llength $stage_a_inner]}] cells aimed at sel_q,\
+    [expr {[llength $stage_b_cells] + [llength $stage_a_inner]}] pulled to their neighbours"
 
-# Legalize cells on free sites near their aims
-# Fill counts as free, and every other cell stays where it is. The widest cells take their sites first, each
-# the free run of sites nearest its aim within twenty rows, and the fill under them is removed afterwards.
-proc legalize {cells} {
-    global place fill_cells row_height
-    set block [ord::get_db_block]
-    set margin [database_units 40.0]
-    set region_x0 [expr {[tcl::mathfunc::min {*}[lmap inst $cells { lindex $place($inst) 0 }]] - $margin}]
-    set region_x1 [expr {[tcl::mathfunc::max {*}[lmap inst $cells { lindex $place($inst) 0 }]] + $margin}]
-    set region_y0 [expr {[tcl::mathfunc::min {*}[lmap inst $cells { lindex $place($inst) 1 }]] - $margin}]
-    set region_y1 [expr {[tcl::mathfunc::max {*}[lmap inst $cells { lindex $place($inst) 1 }]] + $margin}]
+# Legalize the new cells beside their aims
+# Every held cell stays, so the placer takes free sites only.
+proc place_at_aims {cells} {
+    global place conb_padding
     foreach inst $cells {
-        set moving($inst) 1
-    }
-    set rows {}
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {[$box yMax] < $region_y0 || [$box yMin] > $region_y1} continue
-        if {[$box xMax] < $region_x0 || [$box xMin] > $region_x1} continue
-        lappend rows $row
-        set taken($row) {}
-    }
-    set fills {}
-    foreach inst [$block getInsts] {
-        if {[info exists moving($inst)]} continue
-        set box [$inst getBBox]
-        if {[$box xMax] < $region_x0 || [$box xMin] > $region_x1} continue
-        if {[$box yMax] < $region_y0 || [$box yMin] > $region_y1} continue
-        if {[[$inst getMaster] getName] in $fill_cells} {
-            lappend fills $inst
-            continue
-        }
-        foreach row $rows {
-            set row_box [$row getBBox]
-            if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
-                lappend taken($row) [list [$box xMin] [$box xMax]]
-            }
-        }
-    }
-    set row_height_units [database_units $row_height]
-    set order [lsort -integer -decreasing -index 0 [lmap inst $cells { list [[$inst getMaster] getWidth] $inst }]]
-    set farthest 0
-    foreach item $order {
-        lassign $item width inst
-        lassign $place($inst) aim_x aim_y
-        set best ""
-        foreach row $rows {
-            set row_box [$row getBBox]
-            set dy [expr {abs([$row_box yMin] + $row_height_units / 2 - $aim_y)}]
-            if {$dy > 20 * $row_height_units} continue
-            set site [[$row getSite] getWidth]
-            set origin [$row_box xMin]
-            set x0 [expr {$origin + int(($aim_x - $width / 2 - $origin) / $site) * $site}]
-            for {set step 0} {$step < 400} {incr step} {
-                foreach x [list [expr {$x0 + $step * $site}] [expr {$x0 - $step * $site}]] {
-                    if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} continue
-                    set cost [expr {abs($x + $width / 2 - $aim_x) + $dy}]
-                    if {$best ne "" && $cost >= [lindex $best 0]} continue
-                    set free 1
-                    foreach span $taken($row) {
-                        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} { set free 0; break }
-                    }
-                    if {$free} { set best [list $cost $row $x] }
-                }
-                if {$best ne "" && $step * $site > [lindex $best 0]} break
-            }
-        }
-        if {$best eq ""} { error "route_eco: no free sites for [$inst getName] near its aim" }
-        lassign $best cost row x
-        $inst setOrient [$row getOrient]
-        $inst setLocation $x [[$row getBBox] yMin]
+        lassign $place($inst) x y
+        set master [$inst getMaster]
+        $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
         $inst setPlacementStatus PLACED
-        lappend taken($row) [list $x [expr {$x + $width}]]
-        set farthest [expr {max($farthest, $cost)}]
     }
-
-    # Remove the fill under the placed cells
-    set fill_removed 0
-    foreach fill $fills {
-        set box [$fill getBBox]
-        foreach inst $cells {
-            set cell_box [$inst getBBox]
-            if {[$box xMin] < [$cell_box xMax] && [$box xMax] > [$cell_box xMin] &&
-                [$box yMin] < [$cell_box yMax] && [$box yMax] > [$cell_box yMin]} {
-                odb::dbInst_destroy $fill
-                incr fill_removed
-                break
-            }
-        }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+    detailed_placement
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    set farthest 0
+    foreach inst $cells {
+        lassign $place($inst) x y
+        lassign [center $inst] cx cy
+        set farthest [expr {max($farthest, abs($cx - $x) + abs($cy - $y))}]
     }
-    puts [format "route_eco: %d cells placed, farthest %.1f um from its aim, %d fill cells removed" \
-        [llength $cells] [microns $farthest] $fill_removed]
+    puts [format "route_eco: %d cells placed, farthest %.1f um from its aim" [llength $cells] [microns $farthest]]
 }
 
-legalize $added
+place_at_aims $added
 
-# Hang each f_d_q on the nearest leaf of the product clock gate
-# The leaves are the nets below u_cg_product's GCLK that reach flop clock pins, through the tree's buffers.
-set gate [find_inst u_limiter.u_cg_product.u_cell]
-set pending [list [pin_net $gate GCLK]]
-set leaves {}
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
-            lappend sinks $inst
-        } elseif {[string match *clkbuf* [[$inst getMaster] getName]] || [string match *clkinv* [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-            }
-        }
+# Clock each new flop from the leaf of its nearest select register
+# The registers on the select clock gate are sel_q, power_q and leak_q. A new flop takes that register's
+# clock and scan enable nets.
+set select_registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_limiter\.(sel_q|power_q|leak_q)\\?\[} [$inst getName]] && [lsearch -exact $new_flops $inst] < 0} {
+        lappend select_registers $inst
     }
-    if {[llength $sinks]} { lappend leaves $net $sinks }
 }
-if {![llength $leaves]} { error "route_eco: no clock leaf below [$gate getName]" }
+if {![llength $select_registers]} { error "route_eco: no select register" }
+proc nearest_register {inst registers} {
+    lassign [center $inst] x y
+    set best ""
+    foreach register $registers {
+        lassign [center $register] rx ry
+        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $register] }
+    }
+    return $best
+}
+# The new flops are shared out evenly over the leaves, so that each leaf's slew stays near the tree's.
+set select_leaves [lsort -unique [lmap register $select_registers { [pin_net $register CLK] getName }]]
+set leaf_limit [expr {([llength $new_flops] + [llength $select_leaves] - 1) / [llength $select_leaves] + 1}]
+puts "route_eco: [llength $select_leaves] select leaves, at most $leaf_limit new flops on each"
 foreach flop $new_flops {
     lassign [center $flop] x y
-    set best ""
-    foreach {net sinks} $leaves {
-        foreach sink $sinks {
-            lassign [center $sink] sink_x sink_y
-            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net $sink] }
+    set choices [lsort -real -index 0 [lmap register $select_registers {
+        lassign [center $register] rx ry
+        list [expr {abs($rx - $x) + abs($ry - $y)}] $register
+    }]]
+    set neighbour ""
+    foreach choice $choices {
+        lassign $choice distance register
+        set net [pin_net $register CLK]
+        if {![info exists leaf_flops($net)]} { set leaf_flops($net) 0 }
+        if {$leaf_flops($net) < $leaf_limit} {
+            set neighbour $register
+            incr leaf_flops($net)
+            break
         }
     }
-    lassign $best distance leaf neighbour
+    if {$neighbour eq ""} { error "route_eco: no select leaf with room for [$flop getName]" }
+    set leaf [pin_net $neighbour CLK]
     [$flop findITerm CLK] connect $leaf
     [$flop findITerm SCE] connect [pin_net $neighbour SCE]
     lappend touched [$leaf getName] [[pin_net $neighbour SCE] getName]
@@ -360,20 +399,9 @@ foreach flop $new_flops {
         [$neighbour getName]]
 }
 
-# Put the new flops into the chain of the nearest product register
-# The link into that register is cut, and the sixteen flops fill it in bit order.
-set last [lindex $new_flops end]
-lassign [center $last] x y
-set best ""
-foreach {net sinks} $leaves {
-    foreach sink $sinks {
-        if {[$sink findITerm SCD] eq "NULL"} continue
-        lassign [center $sink] sink_x sink_y
-        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $sink] }
-    }
-}
-set successor [lindex $best 1]
+# Put the new flops into the chain of the nearest select register
+# The link into that register is cut, and the new flops fill it in bit order.
+lassign [nearest_register [lindex $new_flops end] $select_registers] distance successor
 set link [pin_net $successor SCD]
 [$successor findITerm SCD] disconnect
 foreach flop $new_flops {
@@ -382,7 +410,7 @@ foreach flop $new_flops {
     set link [pin_net $flop Q]
 }
 [$successor findITerm SCD] connect $link
-puts "route_eco: f_d_q chain link ends at [$successor getName]"
+puts "route_eco: new flops' chain link ends at [$successor getName]"
 
 # Trace every chain from its scan input to its scan output
 # A link may pass through buffers, inverter pairs and delay cells that repair inserted, so each is followed a
@@ -452,10 +480,12 @@ estimate_parasitics -global_routing
 report_corners
 foreach flop $new_flops {
     set scan_enable([pin_net $flop SCE]) 1
+    set clock_leaf([pin_net $flop CLK]) 1
 }
 foreach name $touched {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [info exists scan_enable($net)]} continue
+    if {[info exists clock_leaf($net)]} continue
     set repairable($net) 1
 }
 set held_nets 0
@@ -491,6 +521,7 @@ foreach inst [$block getInsts] {
 }
 
 # Legalize what repair added or resized
+# A resized cell that no longer fits its site moves to the nearest free one and counts as moved.
 set repaired {}
 set resized 0
 foreach inst [$block getInsts] {
@@ -500,18 +531,22 @@ foreach inst [$block getInsts] {
     } elseif {[[$inst getMaster] getName] ne $master_before($inst)} {
         lappend repaired $inst
         incr resized
+        if {[info exists held_in_place([$inst getName])]} {
+            $inst setPlacementStatus PLACED
+            unset held_in_place([$inst getName])
+        }
     } else {
         continue
     }
-    set box [$inst getBBox]
-    set place($inst) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set place($inst) [center $inst]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched [$net getName] }
     }
 }
 puts "route_eco: repair added [expr {[llength $repaired] - $resized}] cells and resized $resized"
-if {[llength $repaired]} { legalize $repaired }
+if {[llength $repaired]} { place_at_aims $repaired }
+check_placement -verbose
 foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
@@ -519,8 +554,85 @@ foreach name [lsort -unique $touched] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+
+# Size the loop's cells on the late paths
+# Cells on paths into either loop stage with less than the stage margin may take another size, and nothing
+# else changes. A cell that no longer fits between its held neighbours moves to the nearest free site.
+estimate_parasitics -global_routing
+set loop_margin 0.35
+set loop_ends [get_cells {u_limiter.sel_q[*]* u_limiter.sel_generate_q[*]* u_limiter.sel_propagate_q[*]* u_limiter.power_q[*]* u_limiter.leak_q[*]*
+    u_limiter.sum_q[*]* u_limiter.carry_q[*]* u_limiter.drive_kick[*]*}]
+set sizable {}
+foreach path [find_timing_paths -path_delay max -to $loop_ends -group_path_count 2000 -endpoint_path_count 20 \
+    -slack_max $loop_margin] {
+    foreach point [get_property $path points] {
+        set inst [$block findInst [get_full_name [get_property [get_property $point pin] instance]]]
+        if {$inst eq "NULL" || [$inst isBlock]} continue
+        if {[[$inst getMaster] getName] in $physical_cells} continue
+        if {[string match *clkbuf* [[$inst getMaster] getName]] || [$inst findITerm GCLK] ne "NULL"} continue
+        set sizing($inst) 1
+    }
+}
+puts "route_eco: [array size sizing] cells on loop paths under $loop_margin ns"
+foreach net [$block getNets] {
+    $net setDoNotTouch 1
+}
+foreach inst [$block getInsts] {
+    set master_before($inst) [[$inst getMaster] getName]
+    if {![info exists sizing($inst)]} { $inst setDoNotTouch 1 }
+}
+global_route -start_incremental
+repair_timing -setup -sequence size -setup_margin $loop_margin -skip_last_gasp
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+set resized_loop {}
+foreach inst [array names sizing] {
+    if {[[$inst getMaster] getName] ne $master_before($inst)} {
+        lappend resized_loop $inst
+        set place($inst) [center $inst]
+        if {[info exists held_in_place([$inst getName])]} {
+            $inst setPlacementStatus PLACED
+            unset held_in_place([$inst getName])
+        }
+    }
+}
+puts "route_eco: [llength $resized_loop] loop cells resized"
+set loop_nets {}
+if {[llength $resized_loop]} {
+    place_at_aims $resized_loop
+    foreach inst $resized_loop {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend loop_nets [$net getName] }
+        }
+    }
+}
+check_placement -verbose
+foreach name [lsort -unique $loop_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $out_dir/congestion_sizing.rpt
+foreach name [array names held_in_place] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { $inst setPlacementStatus PLACED }
+}
+
+# Report the loop stages on the global routes
 estimate_parasitics -global_routing
 report_corners
+source eco/stage_report.tcl
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "groute"} {
+    write_db $out_dir/$design.groute.odb
+    puts "route_eco: stopped after global routing"
+    exit
+}
 
 # Route on the tracks and mend antennas on the new routes
 # Antenna repair runs only where the routed check finds a fault, since on the global routes it would also

@@ -89,8 +89,8 @@ reason = "The bunch side holds read data and response still until the next reque
 [frozen]
 start = "build/final/cocoa_exc.def"
 keep = ["pins", "outline", "clock_tree"]
-except = ["u_limiter.f_d_q*"]
-reason = "The sixteen f_d_q flops are the ECO's new registers, hung on existing leaves of the product clock gate u_limiter.u_cg_product."
+except = ["u_limiter.sel_generate_q*", "u_limiter.sel_propagate_q*"]
+reason = "The 32 pair registers of the kick adder are the ECO's new flops, each hung on an existing leaf of the select clock gate u_limiter.u_cg_select."
 
 # The ECO's netlist is the patched RTL synthesized again, and the layout is the patched base
 [files]
