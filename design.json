@@ -52,7 +52,8 @@
       "+test=bridge_resets",
       "+test=resets_traffic",
       "+test=clear_access",
-      "+test=ahb_protocol"
+      "+test=ahb_protocol",
+      "+test=corner_cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,7 +73,8 @@
       "+test=bridge_resets +cases=build/eco/tests/cases",
       "+test=resets_traffic +cases=build/eco/tests/cases",
       "+test=clear_access +cases=build/eco/tests/cases",
-      "+test=ahb_protocol +cases=build/eco/tests/cases"
+      "+test=ahb_protocol +cases=build/eco/tests/cases",
+      "+test=corner_cases +cases=build/eco/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,6 +13,12 @@ PRBS_MASK = (1 << 31) - 1
 K_MAX = 17
 TAIL_SLOTS = 90
 
+# Slot 0 reaches the scaler six slots after the pipeline starts it, and a servo result
+# is pending four clocks after its turn closes. The scaler therefore takes a result whose
+# turn closed up to four slots after the start, which the model does in the fifth slot,
+# before that slot's own close.
+SCALER_SLOTS = 5
+
 # register offsets
 ID = 0x000
 FABRIC_STATUS = 0x004
@@ -146,6 +152,7 @@ class CocoaExcModel:
         self.taps = taps
         self.eco = eco
         self.records = []
+        self.closed_sums = []
         self.reset()
 
     # reset and state
@@ -181,6 +188,8 @@ class CocoaExcModel:
         self.servo_sum = 0
         self.servo_running = 0
         self.servo_pending = None
+        self.amplitude_register = [0, 0, 0, 0]
+        self.boundaries = []
         self.locked = False
         self.count = 0
         self.phase_off = False
@@ -277,7 +286,7 @@ class CocoaExcModel:
         if word == SERVO_SUM_HI:
             return self.servo_sum >> 32
         if word == SERVO_AMPLITUDE:
-            return self.applied.amplitude[self.servo_class]
+            return self.amplitude_register[self.servo_class]
         if GAIN_BASE <= word < GAIN_BASE + 128:
             return self.staged.gain[(word - GAIN_BASE) // 4]
         if COEF0_BASE <= word < COEF0_BASE + 4 * self.taps:
@@ -376,30 +385,57 @@ class CocoaExcModel:
 
     # turn boundary of the noise pipeline
 
-    def turn_boundary(self):
-        """Noise pipeline starts slot 0 of a turn."""
-        applied = self.applied
-        staged = self.staged
+    def take_boundary(self, absolute):
+        """Noise pipeline starts slot 0 of a turn, LOOKAHEAD slots before its sample.
+
+        A pending commit is taken here. The slots still in the look-ahead were
+        made with the old set, so the new one reaches the sample stream when
+        slot 0 would have, even if a relock discards the slot meanwhile.
+        """
         marked = None
+        seed = None
         if self.commit_pending:
             self.commit_pending = False
-            applied.coef = [list(staged.coef[0]), list(staged.coef[1])]
-            applied.filter_select = list(staged.filter_select)
-            for c in (1, 2, 3):
-                if self.staged_amplitude_written[c]:
-                    applied.amplitude[c] = staged.amplitude[c]
+            marked = self.staged.copy()
             if self.staged_seed_written:
-                self.prbs = staged.seed
-                self.prbs_known = True
-            servo_class_loaded = self.staged_amplitude_written[self.servo_class]
-            if self.servo_pending is not None and not servo_class_loaded:
-                applied.amplitude[self.servo_class] = self.servo_pending
+                seed = self.staged.seed
+        self.boundaries.append({"take": absolute + SCALER_SLOTS, "due": absolute + LOOKAHEAD,
+                                "marked": marked, "written": list(self.staged_amplitude_written),
+                                "amplitude": None, "seed": seed, "discarded": False})
+        if marked is not None:
             self.staged_amplitude_written = [False] * 4
             self.staged_seed_written = False
-            marked = staged.copy()
-        elif self.servo_pending is not None:
-            applied.amplitude[self.servo_class] = self.servo_pending
+
+    def take_amplitudes(self, boundary):
+        """Slot 0 reaches the scaler, which loads the class amplitudes.
+
+        A written amplitude of the commit wins over a pending servo result.
+        The servo and SERVO_AMPLITUDE see the new values from here on.
+        """
+        amplitude = list(self.amplitude_register)
+        written = boundary["written"] if boundary["marked"] is not None else [False] * 4
+        for c in (1, 2, 3):
+            if written[c]:
+                amplitude[c] = boundary["marked"].amplitude[c]
+        if self.servo_pending is not None:
+            servo_class, value = self.servo_pending
+            if not written[servo_class]:
+                amplitude[servo_class] = value
         self.servo_pending = None
+        self.amplitude_register = amplitude
+        boundary["amplitude"] = amplitude
+
+    def apply_boundary(self, boundary):
+        """The taken boundary reaches the sample stream."""
+        applied = self.applied
+        applied.amplitude = list(boundary["amplitude"])
+        marked = boundary["marked"]
+        if marked is not None:
+            applied.coef = [list(marked.coef[0]), list(marked.coef[1])]
+            applied.filter_select = list(marked.filter_select)
+        if boundary["seed"] is not None:
+            self.prbs = boundary["seed"]
+            self.prbs_known = not (boundary["discarded"] and self.prbs)
         return marked
 
     # noise pipeline
@@ -423,9 +459,13 @@ class CocoaExcModel:
 
     def discard_lookahead(self, old_count):
         """A relock drops the look-ahead slots, whose PRBS draws were made."""
-        for ahead in range(1, LOOKAHEAD + 1):
-            if self.class_of((old_count + ahead) % SLOTS) and self.prbs:
-                self.prbs_known = False
+        gated = any(self.class_of((old_count + ahead) % SLOTS)
+                    for ahead in range(1, LOOKAHEAD + 1))
+        if gated and self.prbs:
+            self.prbs_known = False
+        # a seed loaded by a mark among them has moved on by the discarded draws
+        for boundary in self.boundaries:
+            boundary["discarded"] = boundary["discarded"] or gated
 
     def hypothetical_noise(self, count):
         """Noise a slot would get if the pipeline ran for it; None if unknown."""
@@ -451,6 +491,7 @@ class CocoaExcModel:
         moved = False
         restart_at_zero = False
         old_count = self.count
+        was_locked = self.locked
         if sample is not None:
             tag, kick, position, turn = sample
             if not self.locked:
@@ -479,9 +520,10 @@ class CocoaExcModel:
 
         # Drop what is in flight in the delay line and the limiter. Which of
         # the last few kicks still leave is timing the model cannot know, so
-        # they are marked droppable.
+        # they are marked droppable. The apply marks stay in the line, so that
+        # a commit in flight still reaches the limiter.
         if moved:
-            self.line = []
+            self.line = [self.empty_entry(entry) for entry in self.line]
             for record in self.records:
                 if record["absolute"] >= absolute - self.line_delay - 3:
                     record["flags"] |= DROPPABLE
@@ -503,9 +545,16 @@ class CocoaExcModel:
         uncertain = (running and self.uncertain_window is not None
                      and self.uncertain_window[0] <= absolute < self.uncertain_window[1])
 
+        if running and absolute + LOOKAHEAD >= self.noise_start \
+                and (count + LOOKAHEAD) % SLOTS == 0:
+            self.take_boundary(absolute)
+        for boundary in self.boundaries:
+            if boundary["amplitude"] is None and boundary["take"] <= absolute:
+                self.take_amplitudes(boundary)
         marked = None
-        if available and count == 0:
-            marked = self.turn_boundary()
+        while self.boundaries and self.boundaries[0]["due"] <= absolute:
+            taken = self.apply_boundary(self.boundaries.pop(0))
+            marked = taken if taken is not None else marked
 
         noise, slot_class, known = 0, 0, True
         if available:
@@ -513,9 +562,9 @@ class CocoaExcModel:
         elif running:
             slot_class = self.class_of(count)
 
-        # servo, before the delay line
-        if available and count == 0:
-            self.close_servo_turn()
+        # servo, before the delay line, whose turn a relock to 0 closes too
+        if was_locked and count == 0:
+            self.close_servo_turn(absolute)
         if sample is not None and available and tag == count \
                 and slot_class == self.servo_class and slot_class != 0:
             self.servo_running += position * position
@@ -544,16 +593,24 @@ class CocoaExcModel:
         if self.locked:
             self.count = (self.count + 1) % SLOTS
 
-    def close_servo_turn(self):
+    def close_servo_turn(self, absolute):
+        self.closed_sums.append((absolute, self.servo_running))
         self.servo_sum = self.servo_running
         self.servo_running = 0
-        if self.servo_enable:
-            amplitude = self.applied.amplitude[self.servo_class]
+        # class 0 has no amplitude to trim
+        if self.servo_enable and self.servo_class:
+            amplitude = self.amplitude_register[self.servo_class]
             if self.servo_sum < self.servo_target:
                 amplitude = min(amplitude + self.servo_step, self.servo_max)
             elif self.servo_sum > self.servo_target:
                 amplitude = max(amplitude - self.servo_step, self.servo_min)
-            self.servo_pending = amplitude
+            self.servo_pending = (self.servo_class, amplitude)
+
+    @staticmethod
+    def empty_entry(entry):
+        return {"absolute": entry["absolute"], "sample": None, "noise": 0, "available": False,
+                "known": True, "uncertain": False, "count": entry["count"],
+                "marked": entry["marked"], "delay": entry["delay"]}
 
     # limiter
 
@@ -623,9 +680,9 @@ def run_scenario(scenario, taps=32, eco=False, land=6):
     """Run a scenario and return the model and the expected result of each op.
 
     Each bridge access is applied at the slot at which it lands, land slots
-    after the op starts. A commit and a mask write act on the noise pipeline,
-    which runs LOOKAHEAD slots ahead, so the model applies them that much
-    later in its own slot order.
+    after the op starts. A mask write acts on the noise pipeline, which runs
+    LOOKAHEAD slots ahead, so the model applies it that much later in its own
+    slot order. A commit is taken where the pipeline starts slot 0.
     """
     model = CocoaExcModel(taps, eco)
     model.start_clear()
@@ -659,11 +716,7 @@ def run_scenario(scenario, taps=32, eco=False, land=6):
                 return
             word = address & ~3
             model.write(address, size, op["data"])
-            if word == COMMIT and model.commit_pending:
-                model.commit_pending = False
-                later.setdefault(absolute + LOOKAHEAD, []).append(
-                    lambda: setattr(model, "commit_pending", True))
-            elif word >= MASK_BASE:
+            if word >= MASK_BASE:
                 b = (word - MASK_BASE) // 4
                 later.setdefault(absolute + LOOKAHEAD, []).append(
                     lambda b=b, v=model.mask[b]: model.slot_mask.__setitem__(b, v))
@@ -694,7 +747,8 @@ def run_scenario(scenario, taps=32, eco=False, land=6):
                 state, kick, position = stimulus(state, run["kick_mode"], run["position_shift"],
                                                  run["constant"])
                 tag = (run["tag"] + i) & 0xFFF
-                sample = (tag, kick, position, int(run["marker"] and i == 0))
+                marker = (run["marker"] and i == 0) or run.get("every_marker", 0)
+                sample = (tag, kick, position, int(bool(marker)))
             # Samples around a bunch reset may be lost in the input register
             # or its synchronizer.
             window = model.reset_window

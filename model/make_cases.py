@@ -39,15 +39,17 @@ class Case:
         self.ops = []
         self.length = 0
         self.turn_zero = None
+        self.turn_starts = []
         self.measure = None
         self.stop_at_end = False
 
     # north-edge program
 
     def run(self, slots, tag=0, every=1, kick_mode=0, position_shift=4, constant=0,
-            marker=False, late=False):
+            marker=False, late=False, every_marker=False):
         while slots > 4095:
-            self.run(4095, tag, every, kick_mode, position_shift, constant, marker, late)
+            self.run(4095, tag, every, kick_mode, position_shift, constant, marker, late,
+                     every_marker)
             tag = (tag + 4095) & 0xFFF
             slots -= 4095
             marker = False
@@ -57,7 +59,7 @@ class Case:
         self.program.append({
             "slots": slots, "tag": tag & 0xFFF, "every": every, "kick_mode": kick_mode,
             "position_shift": position_shift, "constant": constant & 0xFFFF,
-            "marker": int(marker), "late": int(late),
+            "marker": int(marker), "late": int(late), "every_marker": int(every_marker),
         })
         self.length += slots
 
@@ -72,6 +74,7 @@ class Case:
         """
         if self.turn_zero is None:
             self.turn_zero = self.length
+        self.turn_starts.append(self.length)
         position = 0
         for first, slots, options in sorted(parts or [], key=lambda part: part[0]) \
                 + [(length, 0, {})]:
@@ -87,6 +90,17 @@ class Case:
 
     def at(self, turn, slot):
         return self.turn_zero + turn * SLOTS + slot
+
+    def in_turn(self, turn, slot):
+        """Slot of a turn played by turn(), whatever the lengths of the turns before it."""
+        return self.turn_starts[turn] + slot
+
+    def preview(self, taps, eco):
+        """The model run on the program and ops so far."""
+        scenario = {"stimulus_seed": self.stimulus_seed, "program": self.program,
+                    "ops": sorted(self.ops, key=lambda op: op["slot"])}
+        model, _ = m.run_scenario(scenario, taps, eco)
+        return model
 
     # bus operations
 
@@ -684,6 +698,164 @@ def ahb_protocol(case):
     flush(slot)
 
 
+def corner_cases(case):
+    """Servo settings changed mid-turn, servo targets above 2^32, commits in flight across a
+    relock, and both status counters taken to saturation, in that order."""
+    mask = {}
+    mask.update(train(400, 200, 1))
+    mask.update(train(1600, 100, 2))
+    mask.update(train(2400, 60, 3))
+    case.unlocked(mask, kick_mode=2)
+    dense = {"every": 1}
+    wide = {"every": 1, "position_shift": 0}
+    style = {"every": 9, "kick_mode": 2, "position_shift": 3}
+    for turn in range(18):
+        first = wide if 7 <= turn <= 11 else dense
+        parts = [(400, 200, first), (1600, 100, dense), (2400, 60, dense)]
+        if turn == 17:
+            parts.append((6, 394, {"every": 1, "late": True}))
+        case.turn(parts, length={13: 2000, 15: 3560}.get(turn, SLOTS), **style)
+    slot = case.writes(case.at(0, 100), [(m.SERVO_CONTROL, 0x10), (m.SERVO_STEP, 0x200),
+                                         (m.SERVO_LIMITS, 0x90000400)])
+    slot = case.writes(slot, case.settings_writes(
+        case.coefficients(), {1: (0x3000, 0), 2: (0x2000, 1), 3: (0x1000, 0)},
+        [0x8000 - 0x280 * j for j in range(32)], (8, 14), 0))
+    case.write(slot, m.COMMIT, 1)
+    servo_mid_turn(case)
+    servo_wide_target(case)
+    commit_across_relock(case)
+    counter_saturation(case)
+
+
+def servo_reads(case, slot, status_mask=0x8):
+    for address in (m.SERVO_SUM_HI, m.SERVO_SUM_LO, m.SERVO_AMPLITUDE, m.STATUS):
+        slot = case.read(slot, address, mask=status_mask if address == m.STATUS else m.MASK32)
+    return slot
+
+
+def closed_sum(model, case, turn):
+    """Sum that closes at slot 0 of the given turn."""
+    return dict(model.closed_sums)[case.in_turn(turn, 0)]
+
+
+def servo_mid_turn(case):
+    """Turns 1 to 6: class, enable, target, step and limits written between the trains."""
+    case.write(case.at(1, 1000), m.SERVO_CONTROL, 0x11)
+
+    # Turn 2 counts class 1, then class 2, and the trim of turn 1 still goes to class 1.
+    case.write(case.at(2, 1000), m.SERVO_CONTROL, 0x21)
+    model = case.preview(case.taps, case.eco)
+    below, above = closed_sum(model, case, 2), closed_sum(model, case, 3)
+    assert below < above, (below, above)
+    case.write(case.at(0, 300), m.SERVO_TARGET_LO, (below + above) // 2)
+    servo_reads(case, case.at(2, 2000))
+
+    # turn 3 closes with the servo off, turn 4 with it on again for class 1
+    case.write(case.at(3, 1000), m.SERVO_CONTROL, 0x20)
+    servo_reads(case, case.at(3, 2000))
+    slot = case.write(case.at(4, 1000), m.SERVO_TARGET_LO, m.MASK32)
+    servo_reads(case, slot)
+    case.write(case.at(4, 2100), m.SERVO_STEP, 0x7000)
+    case.write(case.at(4, 2500), m.SERVO_LIMITS, 0x50000400)
+    case.write(case.at(4, 3000), m.SERVO_CONTROL, 0x11)
+
+    # turn 5 switches to class 0, which trims nothing, while the class 1 trim is pending
+    case.write(case.at(5, 1000), m.SERVO_CONTROL, 0x01)
+    servo_reads(case, case.at(5, 2000))
+    case.write(case.at(6, 1000), m.SERVO_CONTROL, 0x10)
+    slot = servo_reads(case, case.at(6, 2000))
+    case.writes(slot, [(m.SERVO_LIMITS, 0xFFFF0000), (m.SERVO_STEP, 0x100),
+                       (m.SERVO_CONTROL, 0x11)])
+
+
+def servo_wide_target(case):
+    """Turns 7 to 12: full-scale positions and targets whose high word decides."""
+    model = case.preview(case.taps, case.eco)
+    targets = []
+    for turn in range(7, 12):
+        total = closed_sum(model, case, turn + 1)
+        assert total >= 1 << 34, (turn, total)
+        high, low = total >> 32, total & m.MASK32
+        targets.append({
+            7: high << 32 | low + 1 if low < m.MASK32 else (high + 1) << 32,
+            8: (high + 1) << 32,
+            9: (high - 1) << 32 | m.MASK32,
+            10: total,
+            11: (1 << 44) - 1,
+        }[turn])
+    for turn, target in zip(range(7, 12), targets):
+        slot = case.at(turn, 2000)
+        if turn == 11:
+            slot = case.writes(slot, [(m.SERVO_TARGET_HI, m.MASK32), (m.SERVO_TARGET_LO, m.MASK32)])
+        else:
+            slot = case.writes(slot, [(m.SERVO_TARGET_HI, target >> 32),
+                                      (m.SERVO_TARGET_LO, target & m.MASK32)])
+        slot = case.read(slot, m.SERVO_TARGET_HI)
+        slot = case.read(slot, m.SERVO_TARGET_LO)
+        servo_reads(case, slot)
+    servo_reads(case, case.at(12, 1000))
+    servo_reads(case, case.at(13, 1000))
+
+
+def commit_across_relock(case):
+    """Turns 13 to 17: a commit pending at a relock to 0, one whose mark is in the look-ahead
+    at an early marker, and one whose mark is in the delay line at a late sample."""
+    status = 0xF0C
+
+    # turn 13 ends at 2000 with a marker, before the pipeline starts its slot 0
+    case.writes(case.at(13, 200), case.settings_writes(
+        classes={1: (0x5800, 0)}, gains=[0x6000] * 32, delay=3))
+    case.write(case.at(13, 1200), m.COMMIT, 1)
+    slot = servo_reads(case, case.in_turn(14, 1000), status)
+    slot = case.read(slot, m.RELOCK_COUNT)
+    case.op(slot, "write_error", m.GAIN_BASE, 0x1234)
+    servo_reads(case, case.in_turn(15, 1000), status)
+
+    # turn 15 ends at 3560, four slots after the pipeline took the commit
+    case.writes(case.in_turn(15, 200), case.settings_writes(gains=[0x4800] * 32, delay=15))
+    case.write(case.in_turn(15, 1200), m.COMMIT, 1)
+    slot = servo_reads(case, case.in_turn(16, 1000), status)
+    case.read(slot, m.RELOCK_COUNT)
+
+    # turn 17 moves the slot phase at slot 6, while the mark of slot 0 is in the line
+    case.writes(case.in_turn(16, 200), case.settings_writes(gains=[0x7000] * 32))
+    case.write(case.in_turn(16, 1200), m.COMMIT, 1)
+    slot = servo_reads(case, case.in_turn(17, 1000), status)
+    slot = case.read(slot, m.RELOCK_COUNT)
+    case.read(slot, m.COMMIT)
+
+
+def counter_saturation(case):
+    """A relock in every slot, then a tag mismatch in every slot, each past 65535."""
+    gap = 300
+    slot = case.writes(case.in_turn(17, 2000), [(m.SERVO_CONTROL, 0x10), (m.RELOCK_COUNT, 0),
+                                                (m.TAG_MISMATCH_COUNT, 0)])
+    case.read(slot, m.RELOCK_COUNT)
+    style = {"kick_mode": 2, "position_shift": 3}
+
+    # a marker on every sample relocks the timer in every slot after the first
+    case.run(65000, every_marker=True, **style)
+    case.idle(gap)
+    case.read(case.length - gap + 100, m.RELOCK_COUNT)
+    case.run(700, tag=301, every_marker=True, **style)
+    case.idle(gap)
+    case.read(case.length - gap + 100, m.RELOCK_COUNT)
+
+    # tags one past the count, after one more relock at the first marker
+    for _ in range(18):
+        case.turn([(0, SLOTS, {"tag": 1})], every=1, **style)
+    case.idle(gap)
+    case.read(case.length - gap + 100, m.TAG_MISMATCH_COUNT)
+    case.run(2000, tag=gap + 1, **style)
+    case.idle(gap)
+    slot = case.length - gap + 60
+    for address in (m.TAG_MISMATCH_COUNT, m.RELOCK_COUNT):
+        slot = case.read(slot, address)
+    slot = case.write(slot, m.TAG_MISMATCH_COUNT, 0)
+    slot = case.read(slot, m.TAG_MISMATCH_COUNT)
+    case.read(slot, m.RELOCK_COUNT)
+
+
 CASES = [
     ("workload", workload),
     ("limiter_gain", limiter_gain),
@@ -696,6 +868,7 @@ CASES = [
     ("resets_traffic", resets_traffic),
     ("clear_access", clear_access),
     ("ahb_protocol", ahb_protocol),
+    ("corner_cases", corner_cases),
 ]
 
 # output files
@@ -708,7 +881,7 @@ def program_words(case):
         assert run["kick_mode"] < 32 and run["position_shift"] < 16, run
         word = (run["slots"] << 52 | run["tag"] << 40 | run["every"] << 36
                 | run["kick_mode"] << 31 | run["position_shift"] << 27 | run["late"] << 26
-                | run["marker"] << 25 | run["constant"])
+                | run["marker"] << 25 | run["every_marker"] << 24 | run["constant"])
         words.append(word)
     words.append(0)
     return words
@@ -761,6 +934,8 @@ def kick_words(case, model):
 
 def build(name, function, seed, taps, eco):
     case = Case(name, seed)
+    case.taps = taps
+    case.eco = eco
     function(case)
     case.ops.sort(key=lambda op: op["slot"])
     scenario = {"stimulus_seed": case.stimulus_seed, "program": case.program, "ops": case.ops}
@@ -783,7 +958,15 @@ def build(name, function, seed, taps, eco):
     return case, reference_model, reference_results
 
 
+# entries that the bench's arrays hold
+BENCH_WORDS = {"prog": 4096, "ops": 8192, "kick": 262144}
+
+
 def write_hex(path, words, digits, command):
+    kind = os.path.basename(path).split(".")[-2]
+    if len(words) > BENCH_WORDS[kind]:
+        raise m.ModelError("%s: %d words, the bench reads %d" % (path, len(words),
+                                                                  BENCH_WORDS[kind]))
     with open(path, "w") as handle:
         handle.write("// generated by %s, do not edit\n" % command)
         for word in words:

@@ -562,9 +562,15 @@ module cocoa_exc_tb;
         $finish;
     end
 
-    // watchdog
+    // watchdog, 1 ms past the program and at least 5 ms
     initial begin
-        #5ms;
+        realtime limit;
+        #1;
+        limit = 2.0 * bunch_period_ns * 1ns * program_slots + 1ms;
+        if (limit < 5ms) begin
+            limit = 5ms;
+        end
+        #(limit);
         $display("BENCH FAIL");
         $error("watchdog: the run did not end");
         $finish;

@@ -72,6 +72,7 @@ package cocoa_exc_tb_pkg;
     longint unsigned bunch_edges;
     capture_t captures [$];
     int unsigned driver_slot;
+    int unsigned program_slots;
     bit driver_done;
     int unsigned error_count;
     int unsigned kicks_checked;

@@ -46,6 +46,7 @@ module north_driver (
         for (index = 1; index < 4096 && program_words[index] != 64'h0; index++) begin
             total_slots += int'(program_words[index][63:52]);
         end
+        program_slots = total_slots;
         $display("north driver: %s, %0d runs, %0d slots", path, index - 1, total_slots);
 
         wait (start);
@@ -101,7 +102,7 @@ module north_driver (
                 kick = stimulus_kick(state, mode, constant);
                 position = stimulus_position(state, shift);
                 tag = first_tag + 12'(i);
-                turn = word[25] && i == 0;
+                turn = (word[25] && i == 0) || word[24];
                 valid = 1'b1;
                 captures.push_back('{tag: tag, edge_number: bunch_edges + 1});
             end else begin

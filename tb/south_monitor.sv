@@ -10,7 +10,9 @@ module south_monitor (
 
     import cocoa_exc_tb_pkg::*;
 
-    logic [31:0] expected [0:65535];
+    localparam int RECORDS = 262144;
+
+    logic [31:0] expected [0:RECORDS-1];
     int unsigned expected_count;
     int unsigned next_record;
     int unsigned mismatches;
@@ -35,7 +37,7 @@ module south_monitor (
         string test;
         string cases;
         string path;
-        for (int i = 0; i < 65536; i++) begin
+        for (int i = 0; i < RECORDS; i++) begin
             expected[i] = 32'h0;
         end
         if (!$value$plusargs("test=%s", test)) begin
