@@ -145,43 +145,36 @@ doc/figures/routed.png: build/stamps/routed_picture.md5
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/routed_picture.tcl > build/logs/routed_picture.log 2>&1 \
 	    || { tail -20 build/logs/routed_picture.log; exit 1; }
 
-# Hand-off views
-# Each corner's Liberty and SPEF come from a session with only that corner loaded.
-HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_VIEWS := $(HANDOFF_CORNERS:%=build/handoff/$(DESIGN)_%.lib)
-handoff: $(HANDOFF_VIEWS)
-inputs_handoff := flow/handoff.tcl flow/timing_view.tcl $(flow_late) constraints/shift.sdc build/final/$(DESIGN).odb
-build/handoff/$(DESIGN).lef: build/stamps/handoff.md5 $(FINAL_GDS)
-	@mkdir -p build/handoff build/logs
-	HANDOFF_MODE=func $(LAYOUT_RUN) flow/handoff.tcl > build/logs/handoff_func.log 2>&1 \
-	    || { tail -30 build/logs/handoff_func.log; exit 1; }
-	HANDOFF_MODE=shift $(LAYOUT_RUN) flow/handoff.tcl > build/logs/handoff_shift.log 2>&1 \
-	    || { tail -30 build/logs/handoff_shift.log; exit 1; }
-	cp $(FINAL_GDS) build/final/$(DESIGN).v build/handoff/
-build/handoff/$(DESIGN)_%.lib: build/handoff/$(DESIGN).lef
-	HANDOFF_CORNER=$* $(LAYOUT_RUN) flow/timing_view.tcl > build/logs/timing_view_$*.log 2>&1 \
-	    || { tail -30 build/logs/timing_view_$*.log; exit 1; }
+# Hand-off views of both revisions
+include flow/handoff.mk
 
 # Whole sign-off from a clean checkout
 # The project's own checks run after the sign-off command, each whatever the others gave, and the target
 # fails if any of them does.
-OWN_CHECKS ?= check-floorplan scan-sim xcheck measure pins
+# The ECO revision is then applied to the base's final database and judged the same way, with its own checks.
+OWN_CHECKS ?= check-floorplan scan-sim xcheck measure pins-check
 SIGNOFF_FLAGS ?=
 signoff: $(FINAL_GDS) doc/figures/routed.png handoff
 	status=0; signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
-	echo "signoff: own checks $(OWN_CHECKS), status $$status"; exit $$status
+	echo "signoff: own checks $(OWN_CHECKS), status $$status"; \
+	$(MAKE) eco-signoff || status=1; \
+	echo "signoff: base and ECO revisions, status $$status"; exit $$status
 
-STAMPS += cts groute droute finish gds routed_picture handoff
+STAMPS += cts groute droute finish gds routed_picture
 
 # Pin order for the neighbours, from the layout under check
-.PHONY: scan-sim xcheck measure pins
+.PHONY: scan-sim xcheck measure pins pins-check
 pins: $(CHECK_DEF)
 	python3 scripts/pin_order.py $(CHECK_DEF) --out doc/pins
+
+# Compare the layout under check with the pin order handed over
+pins-check: $(CHECK_DEF)
+	python3 scripts/pin_order.py $(CHECK_DEF) --check doc/pins
 
 # Stamp every stage, once all inputs are named
 $(foreach stamp,$(STAMPS),$(eval $(call content_stamp,$(stamp))))
 
 clean:
 	rm -rf build/synth build/views build/floorplan build/place build/stamps build/logs \
-	    build/cts build/route build/final build/handoff build/signoff
+	    build/cts build/route build/final build/handoff build/signoff build/eco
