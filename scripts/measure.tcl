@@ -98,7 +98,8 @@ if {$tree_built} {
     }
     if {$routed} {
         set rules [dict get {slow max fast min} $corner]
-        extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+        extract_parasitics -for_timing \
+            -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
         puts "measure: parasitics extracted with the $rules rules"
     } else {
         estimate_parasitics -placement
