@@ -168,6 +168,19 @@ STAMPS += cts groute droute finish gds routed_picture
 pins: $(CHECK_DEF)
 	python3 scripts/pin_order.py $(CHECK_DEF) --out doc/pins
 
+# Clock tree figures of the layout under check, one corner a session
+.PHONY: clock-report
+CLOCK_REPORT_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_REPORT_DIR ?= build/clock_report
+clock-report: $(CHECK_DATABASE)
+	@mkdir -p $(CLOCK_REPORT_DIR) $(CHECK_LOGS)
+	for corner in $(CLOCK_REPORT_CORNERS); do \
+	    CLOCK_REPORT_DATABASE=$(CHECK_DATABASE) CLOCK_REPORT_CORNER=$$corner \
+	        CLOCK_REPORT_OUT=$(CLOCK_REPORT_DIR)/$$corner.rpt $(LAYOUT_RUN) scripts/clock_report.tcl \
+	        > $(CHECK_LOGS)/clock_report_$$corner.log 2>&1; \
+	    $(call check_log,$(CHECK_LOGS)/clock_report_$$corner.log,clock_report) || exit 1; \
+	done
+
 # Compare the layout under check with the pin order handed over
 pins-check: $(CHECK_DEF)
 	python3 scripts/pin_order.py $(CHECK_DEF) --check doc/pins

@@ -1,85 +1,129 @@
 Integration notes
 =================
 
-Cocoa-EXC is delivered as one hardened level, ``cocoa_exc``, for the
+Cocoa-EXC is delivered as one hardened block, ``cocoa_exc``, for the
 damper's beam-processing chip, which carries four copies, one for each beam
 and plane. Each copy sits in the kick path between the feedback filter on
-its north edge and the kicker drive on its south edge, on a strip of about
-5.07 mm by 1.16 mm (die), see *Cocoa-EXC physical plan*, section
-*Outline*. Two revisions ship, the base
-and the ECO, with the same outline, pins and supply straps.
+its north edge and the kicker drive on its south edge, on a strip of
+5,070.58 by 1,158.72 um (die). Two revisions ship, the base and the ECO.
+They have the same outline, pins, supply straps, clock tree and macro
+placement, so either one fits the same place in the chip.
+
+Revisions
+---------
+
+The base revision is built from the RTL in ``rtl/`` through synthesis,
+floorplan, placement, clock tree and routing. The ECO revision changes only
+the limiter (see *Limiter in the two revisions*). Its RTL is the base RTL
+with ``eco/power_limiter.patch`` applied to a copy under ``build/eco/``,
+and its layout is the base's final database with the changed limiter cells
+patched in, placed and routed. The base's clock tree, macros and pins stay
+frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Layout
+     - Views
+   * - Base
+     - ``make gds``, in ``build/final/``
+     - ``make handoff``, in ``build/handoff/``
+   * - ECO
+     - ``make eco-gds``, in ``build/eco/final/``, built on the base's
+       final database
+     - ``make eco-handoff``, in ``build/eco/handoff/``
+
+``make signoff`` builds the base from a clean checkout to GDS with its
+views and judges it, then builds the ECO revision on that base with its own
+views and judges it the same way. Both revisions define the same cell,
+``cocoa_exc``, so a chip netlist takes the views of one revision. The chip
+must be timed with the Liberty of the revision that it carries.
 
 Views
 -----
 
-``make handoff`` builds the views of the base revision from a clean
-checkout under ``build/handoff/``. They are build outputs and are not kept in
-the repository. The ECO revision's layout comes from ``make eco-gds`` and has
-no hand-off target yet.
+Both revisions are handed over as the same set of views, built by one
+recipe from each revision's final database, GDS and netlist. The views are
+build outputs and are not kept in the repository. Every file is named after
+the block in both folders, so keep the two folders apart.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
-     - Status
    * - GDS
-     - Full layout, SRAMs merged
-     - Built by ``make handoff``
+     - ``cocoa_exc.gds``
+     - The final layout with the cells and SRAMs merged, a copy of the GDS
+       that ``make gds`` or ``make eco-gds`` writes
    * - LEF
-     - Outline, signal pins, supply pins on met5 and obstructions
-     - Built by ``make handoff``
+     - ``cocoa_exc.lef``
+     - Outline, signal pins, supply pins and obstructions
    * - Liberty
-     - One file per corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95)
-     - Built by ``make handoff``
+     - ``cocoa_exc_ss_100C_1v60.lib``, ``cocoa_exc_tt_025C_1v80.lib``,
+       ``cocoa_exc_ff_n40C_1v95.lib``
+     - The block as one cell in functional mode, one file per corner
    * - Netlist
-     - Routed gate-level Verilog, with the kit's cells and SRAMs
-     - Built by ``make handoff``
+     - ``cocoa_exc.v``, ``cocoa_exc_power.v``
+     - The routed gate-level netlist, without and with the supply
+       connections, fill and tap cells left out
    * - SPEF
-     - One file per corner (max RC, typical, min RC)
-     - Built by ``make handoff``
+     - ``cocoa_exc_ss_100C_1v60.spef``, ``cocoa_exc_tt_025C_1v80.spef``,
+       ``cocoa_exc_ff_n40C_1v95.spef``
+     - Parasitics of every net, with the max, nominal and min RC rules
    * - SDC
-     - One file per mode (``func`` and ``shift``)
-     - Built by ``make handoff``
+     - ``cocoa_exc_func.sdc``, ``cocoa_exc_shift.sdc``
+     - The block's own constraints for each mode
 
-The SRAMs have a typical Liberty only, so the block's timing through them at
-the slow and fast corners is an estimate. No port path passes through an
-SRAM, because every read data bus is registered beside its macro.
+The LEF has the block's 184 signal pins on met2 (north and south edges) and
+met3 (west edge). The supply pins are described under *Supplies*. Every
+routing layer from li1 to met5 is obstructed over the whole block, except
+around each pin, which is cleared by its layer's minimum spacing. The pins
+carry their antenna figures.
 
-Supplies
---------
+Each Liberty file comes from a session that has only its own corner loaded,
+so the fast view carries the fast corner's clock-to-output. For
+``drive_kick[0]`` it is 6.15 ns at ss_100C_1v60, 3.29 ns at tt_025C_1v80
+and 2.15 ns at ff_n40C_1v95 on the base revision of run R8, and 6.17, 3.30
+and 2.15 ns on its ECO revision. The view is timed with its corner's
+extracted parasitics and the functional constraints, with ``test_mode`` and
+``scan_en`` at 0, and without the constraints' port driving cell, which
+would otherwise be counted into every arc. Its clock insertion delay is
+therefore that of an ideal edge at the pin (see *Clocks and port timing*).
 
-The block has two supply pins, ``VDD`` and ``VSS``, which join the cells'
-``VPWR`` and ``VGND`` and the SRAMs' ``vccd1`` and ``vssd1``. They are the
-block's 42 met5 straps of each net, which run horizontally along its whole
-length. Connect your met5 straps to them at the same
-positions, which the LEF gives. The block uses met1 to met4 for its signals
-and met5 for its grid, so plan no chip signal across it.
+The SPEF files come from the project's own extraction of the final layout
+with the kit's rules files for each corner, and the kit's resistance per via
+cut. They do not depend on a sign-off run. Note that sign-off extracts the
+layout again with its own extractor, whose net capacitance read about 20%
+below these files on the base layout before run R8, so flat timing with
+these files is slower than the sign-off report.
 
-The static drop inside the block, from its met5 pins to the cells and
-macros, is held within 3% of 1.80 V (54 mV) per rail, with 5 mW taken for
-each SRAM. The drop of your grid up to those pins adds to it, so the chip's
-own budget must leave room for the block's share.
+The SDC files stand alone. They are written out from the constraints in
+``constraints/``, with every pattern and procedure resolved into ports,
+pins and numbers, and they source nothing. Each port delay refers to the
+register whose clock arrival is nearest the mean at all three corners
+(``-reference_pin``), so the port budgets keep counting from the mean clock
+arrival. On the base layout before run R8, timed alone on the netlist and
+SPEF at ss_100C_1v60, they gave the same slack as the project's constraints
+within 0.03 ns.
 
-.. list-table::
-   :header-rows: 1
+At the end of each build, ``scripts/check_views.py`` checks the folder. It
+fails when a view is missing or empty, when a signal pin of the LEF is off
+met1 to met4 or a supply pin is not on both met4 and met5, and when a north
+or south pin of the LEF lies on another edge, in another order or at another
+position than ``doc/pins/north.csv`` and ``doc/pins/south.csv`` give. It
+also fails when the clock-to-output of ``drive_kick[0]`` does not fall from
+the slow to the fast corner, and when an SDC file sources a file or names a
+path on the build machine.
 
-   * - Figure
-     - Value
-   * - Supply
-     - 1.80 V typical
-   * - Drop inside the block, per rail
-     - At most 54 mV; 0.85 mV on the worse rail (run R5)
-   * - Power, cells and macros
-     - 96.5 mW on the workload's activity, 74 mW of it taken for the SRAMs
-       (run R5)
-   * - Strap pitch and positions
-     - In the LEF that ``make handoff`` writes
+Outline and pins
+----------------
 
-Pins and neighbours
--------------------
-
-The signal pins are on three edges. The east edge has none.
+The outline is 5,070.58 by 1,158.72 um, with the long edges north and
+south (*Cocoa-EXC physical plan*, section *Outline*). The signal pins are
+on three edges, and the east edge has none.
 
 .. list-table::
    :header-rows: 1
@@ -103,23 +147,140 @@ The signal pins are on three edges. The east edge has none.
        ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - 109
 
-The north and south pins lie in one span above and below the kick corridor.
-The flow writes a pin order file for each neighbour from the layout, listing
-that edge's pins in order with their positions. The files are committed in
-``doc/pins/`` together with the script that generates them, and say so in
-their first line (``make pins``). The pins of each edge run west to east in
-the order of their names and bits, evenly spread over the kick corridor, 10.9
-um apart on the north edge and 17.2 um apart on the south edge, all on met2.
-The ECO keeps every pin in place, so the same files hold for both revisions.
+The north and south pins lie in one span above and below the kick corridor,
+from about x 510 um. The pins of each edge run west to east in the order of
+their names and bits, evenly spread, 10.9 um apart on the north edge and
+17.2 um apart on the south edge, all on met2. The pin order for each
+neighbour is in ``doc/pins/north.csv`` and ``doc/pins/south.csv``, which
+list that edge's pins in order with their positions. ``make pins`` writes
+them from the final layout and says so in their first line. The ECO keeps
+every pin in place, so the same files hold for both revisions.
 
-Port timing
------------
+Supplies
+--------
 
-Every north and south port is registered at its pin. The budgets count from
-the mean clock arrival at the block's port registers, so the block's clock
-insertion delay, which its Liberty gives, must be included when the chip's
-tree aligns the neighbours' clocks with the block's. Every port is
-characterized with a ``sky130_fd_sc_hd__buf_2`` driver and a load of 15 fF.
+The block has two supply pins, ``VDD`` and ``VSS``, which join the cells'
+``VPWR`` and ``VGND`` and the SRAMs' ``vccd1`` and ``vssd1``. In the LEF
+each pin is the grid's straps of its net on two layers: 42 horizontal met5
+straps that run along the whole length of the block, and 186 vertical met4
+straps beneath them at a pitch of 27.14 um. The met4 straps run the full
+height west of the SRAMs and only in the channel between the SRAM rows
+further east. Connect your met5 straps to the block's at the positions that
+the LEF gives. The block uses met1 to met4 for its signals and met4 and met5
+for its grid, so plan no chip signal across it.
+
+The static drop inside the block, from its met5 pins to the cells and
+macros, is held within 3% of 1.80 V (54 mV) per rail, with 5 mW taken for
+each SRAM. The drop of your grid up to those pins adds to it, so the chip's
+own budget must leave room for the block's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Supply
+     - 1.80 V typical
+   * - Drop inside the block, per rail
+     - At most 54 mV, and 0.85 mV on the worse rail (run R5)
+   * - Power, cells and macros
+     - 96.5 mW on the workload's activity, 74 mW of it for the SRAMs
+       (run R5)
+   * - Strap pitch and positions
+     - In the LEF
+
+Clocks and port timing
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Entry
+     - Registers
+   * - ``bunch_clk``
+     - 80.16 MHz, twice the bunch rate
+     - Middle of the west edge
+     - 6,217 in the base and 6,249 in the ECO, all but the fabric side
+   * - ``hclk``
+     - 50 MHz, asynchronous to ``bunch_clk``
+     - West edge, fabric end
+     - 104, the AHB front end, the bridge's fabric side and the fabric
+       status
+
+In scan shift both clocks run at 20 MHz. Both clocks must run during every
+reset. Each clock has a tree of its own, built from its pin
+(*Cocoa-EXC physical plan*, section *Clocks*).
+
+The insertion delay below is the mean latency over every register of the
+clock, and the spread runs from the earliest register to the latest. The
+figures are from the clock report of run R8 (commit e05bf13) on each
+revision's final layout, ``make clock-report``, with the port's driving
+cell (``sky130_fd_sc_hd__buf_2``) as the port budgets take it. The Liberty
+views take an ideal edge at the pin, which gives the lower insertion in the
+last rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``bunch_clk`` insertion delay
+     - Base
+     - 5.20 ns
+     - 2.85 ns
+     - 1.89 ns
+   * - ``bunch_clk`` insertion delay
+     - ECO
+     - 5.22 ns
+     - 2.86 ns
+     - 1.90 ns
+   * - ``bunch_clk`` spread
+     - Base
+     - 0.24 ns
+     - 0.13 ns
+     - 0.10 ns
+   * - ``bunch_clk`` spread
+     - ECO
+     - 0.73 ns
+     - 0.39 ns
+     - 0.26 ns
+   * - ``hclk`` insertion delay and spread
+     - Both
+     - 1.18 and 0.08 ns
+     - 0.64 and 0.02 ns
+     - 0.43 and 0.01 ns
+   * - ``bunch_clk`` insertion in the Liberty view
+     - Base, ECO
+     - 4.94, 4.96 ns
+     - 2.71, 2.72 ns
+     - 1.80, 1.80 ns
+   * - ``hclk`` insertion in the Liberty view
+     - Both
+     - 0.88 ns
+     - 0.48 ns
+     - 0.32 ns
+
+The ECO's wider spread comes from its 32 new flops, which load existing
+leaves in the limiter. The mean of its port registers stays within 20 ps
+of the base.
+
+Every north and south port is registered at its pin. The port budgets
+count from the mean clock arrival over the block's registers on the port's
+clock, so the block's insertion delay cancels. An input delay of 5.0 ns
+means that the data may reach the pin up to 5.0 ns after the clock edge
+reaches the block's registers. An output delay of 5.0 ns leaves the
+neighbour 5.0 ns before the next such edge, from the pin to its register.
+Align the neighbours' clocks with the block's insertion delay, from the
+Liberty of the revision and corner that you time. The port registers lie
+close to the mean, at most 0.09, 0.04 and 0.03 ns from it on ``bunch_clk``
+and 0.06, 0.02 and 0.01 ns on ``hclk`` at ss, tt and ff, in both
+revisions. Every port is characterized with a ``sky130_fd_sc_hd__buf_2``
+driver and a load of 15 fF.
 
 .. list-table::
    :header-rows: 1
@@ -145,33 +306,6 @@ characterized with a ``sky130_fd_sc_hd__buf_2`` driver and a load of 15 fF.
    * - ``bunch_rst_n``
      - None
      - Asynchronous
-
-In run R5 the block's own worst setup slack at ss_100C_1v60 is 4.04 ns on
-the north inputs, 4.92 ns on the south outputs, 4.92 ns on the AHB inputs
-and 8.01 ns on the AHB outputs, and its worst hold slack at ff_n40C_1v95 is
-0.22, 0.23, 0.09 and 0.25 ns.
-
-Clocks
-------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Frequency
-     - Entry
-     - Registers
-   * - ``bunch_clk``
-     - 80.16 MHz, twice the bunch rate
-     - Middle of the west edge
-     - All but the fabric side
-   * - ``hclk``
-     - 50 MHz, asynchronous to ``bunch_clk``
-     - West edge, fabric end
-     - AHB front end, the bridge's fabric side and the fabric status
-
-In scan shift both clocks run at 20 MHz. In run R5 the mean insertion delay
-is 5.04 ns for ``bunch_clk`` and 1.18 ns for ``hclk`` at ss_100C_1v60. Both clocks must run during every reset.
 
 Resets
 ------
@@ -212,54 +346,95 @@ Test mode and scan
 In functional use, tie ``test_mode`` and ``scan_en`` to 0. ``test_mode``
 holds every SRAM chip select inactive, enables every clock gate and lets
 ``bunch_rst_n`` reach the registers directly, so hold both resets high while
-you shift and capture. ``scan_en`` selects shift.
+you shift and capture. ``scan_en`` selects shift. The SRAMs are not on the
+chains.
+
+The design has full scan in eight chains, and no chain crosses clocks. The
+lengths are those of the stitching reports, ``build/place/scan_chains.rpt``
+for the base and ``build/eco/final/scan_chains.rpt`` for the ECO, which
+adds its 32 new flops to chain 1.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Chain
      - Clock
      - Ports
-     - Length
-   * - 0 to 6
+     - Base
+     - ECO
+   * - 0, 2, 3, 4, 5
      - ``bunch_clk``
-     - ``scan_in[6:0]``, ``scan_out[6:0]``
-     - 888 flops in chains 0 to 5 and 889 in chain 6
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 888 flops each
+     - 888 flops each
+   * - 1
+     - ``bunch_clk``
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 888 flops
+     - 920 flops
+   * - 6
+     - ``bunch_clk``
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 889 flops
+     - 889 flops
    * - 7
      - ``hclk``
      - ``scan_in[7]``, ``scan_out[7]``
      - 104 flops
+     - 104 flops
 
-The SRAMs are not on the chains. The ECO puts its new flops on existing
-chains, so the chain lengths of the two revisions can differ.
-
-Revisions
----------
+Limiter in the two revisions
+----------------------------
 
 Both revisions ship, because the ECO awaits machine-protection approval.
-They have the same outline, pins, supply straps, clock tree and macro
-placement, so either one fits the same place in the chip and the same pin
-order files. The ports, the register map and the timing budgets are the same.
-Each revision has its own GDS, netlist, SPEF and Liberty, and the chip must be
-timed with the Liberty of the revision it carries.
-
-They differ only in the limiter, as *Cocoa-EXC specification*, section
-*Arithmetic*, gives bit-exactly.
+The ports, the register map and the timing budgets are the same. The
+revisions differ only in how the limiter forms the output kick ``y`` from
+the delayed feedback kick ``f``, the delayed noise ``n`` and the gain
+``T[idx]`` (*Cocoa-EXC specification*, section *Arithmetic*). The power sum
+adds ``y * y`` in both.
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
      - Output kick
-     - Power sum
-   * - Base, ``cocoa_exc``
+     - Effect
+   * - Base
+     - ``y = sat16(((f + n) * T[idx] + 2^14) >> 15)``
      - The gain multiplies feedback plus noise
-     - Sum of the squared output kicks
-   * - ECO, ``cocoa_exc_eco``
-     - Feedback plus the gain times the noise, so the limiter attenuates
-       only the excitation
-     - Unchanged
+   * - ECO
+     - ``y = sat16(f + ((n * T[idx] + 2^14) >> 15))``
+     - The limiter attenuates only the excitation
 
 The ECO adds or moves at most 400 instances, and its layout must be proved
-equivalent to its changed RTL. Neither that proof nor the sign-off of either
-revision has run yet.
+equivalent to its changed RTL.
+
+Estimates
+---------
+
+The SRAMs have a typical timing view only, so every figure that passes
+through an SRAM at ss_100C_1v60 or ff_n40C_1v95 is an estimate, and the
+constraints derate the SRAMs by 10% to cover it. No port arc passes
+through an SRAM in either revision, because every read data bus is
+registered beside its macro, so the Liberty views say this only in a
+comment at their head. The static drop rests on 5 mW taken for each SRAM,
+not on a model of its current.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Sign-off verdict
+     - Project checks
+     - Equivalence
+   * - Base
+     - TBD-RELEASE
+     - TBD-RELEASE
+     - TBD-RELEASE
+   * - ECO
+     - TBD-RELEASE
+     - TBD-RELEASE
+     - TBD-RELEASE
