@@ -223,8 +223,115 @@ rows S1 to S6 from the second review, and the fixes are those that
        before the edge. The placed trial met it only because synthesis
        rebuilt the select around the addition, far past 400 instances.
      - High
-     - None yet. The plan's stage A budget must leave room for the
-       addition within the ECO's limits, which is an architecture change
-       for the next review.
-     - ECO run E1. Open.
+     - The addition is split across the stage register (*Cocoa-EXC
+       physical plan*, Limiter loop in the ECO revision): half sums and
+       pair terms in stage A, a parallel prefix in stage B. Both stages
+       still miss at global routing, so the ECO revision is not signed off.
+     - ECO runs E1 and E3 to E6; the ECO revision's sign-off. Open.
+   * - F5
+     - The routed base has no free sites beside the stage register, so the
+       ECO's cells land up to 85 um from their aims and every cell moved to
+       make room counts against the limit of 400.
+     - High
+     - Room kept in the base was tried and not kept: one free site beside
+       every loop cell takes no ECO cell, and 28 sites beside each ``sel_q``
+       flop cost the base's loop about 1 ns in each stage.
+     - ECO run E5. Open.
 
+The revised limiter loop of the ECO revision was reviewed in the same way,
+by a reviewer who got only the requirements and the revised plan. Rows F6 to
+F14 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - F6
+     - By the plan's own runs the ECO loop does not close: with the derated
+       cost of the addition and the wires seen in E1 and E4, both stages
+       stay negative, also with room kept in the base.
+     - High
+     - None within the ECO's limits. The target stays open in the pending
+       list with E4's figures.
+     - ECO runs E4 to E6; the ECO revision's sign-off. Open.
+   * - F7
+     - The 18-bit sum drops the carry out of bit 17, so a sum beyond
+       +-131,071 would wrap and the saturated kick would change sign.
+     - High as raised; no fault
+     - The plan did not state the product's range. Each product lies within
+       -65,536 to 65,535 (16-bit noise, unsigned 16-bit gain, shifted by
+       15), so the sum lies within -98,304 to 98,302 and never wraps. The
+       plan now says so.
+     - Bench run limiter_extremes on the ECO cases (full-scale noise, gain
+       and kick of both signs), and the sign-off equivalence of the ECO's
+       final netlist with the patched RTL.
+   * - F8
+     - The budget took ``d = 10.10 - slack`` and left out the 1.05 late
+       derate, which overstated what is left for the addition.
+     - Low
+     - Corrected: ``d = 10.10 - slack / 1.05``, leaving 1.10 and 1.48 ns.
+     - Extracted timing of each run in *Runs*, with OCV and the clock
+       reconvergence credit.
+   * - F9
+     - The plan said the saturation waits for the carry into bit 15, but it
+       reads sum bits 15 to 17, so it waits for the carry into bit 17, four
+       levels deep. Overflow per carry-in formed in stage A would save a
+       level.
+     - Low
+     - Text corrected. The carry-select overflow was not tried.
+     - Stage B's worst path in ``eco/stage_report.tcl``, which lists its
+       prefix levels.
+   * - F10
+     - The source of the kick at the select edge and the change of the
+       product path were not stated, and the rule that ``filter_valid`` is
+       never high in two adjacent clocks, on which the kick's timing rests,
+       is not guarded.
+     - Medium
+     - The kick is the base's ``f_q``, loaded at the entry edge; at the
+       select edge two clocks later it still holds the slot's kick, and a
+       new sample loads it only at that edge. ``x`` takes the noise alone.
+       The spacing rule is the neighbour's, in *Cocoa-EXC specification*
+       and *Cocoa-EXC interface*; behaviour on adjacent samples is not
+       defined and not tested.
+     - Every bench run on the ECO cases (delays 0 to 15 in delay_change);
+       single-cycle timing of the ``f_q`` paths with no exception.
+   * - F11
+     - The ECO's instances were not counted against the limit of 400.
+     - High
+     - ``make eco-count`` counts added, moved, removed and resized
+       instances against the base's final DEF and fails above 400.
+     - E4: 303 added, 0 moved, 137 removed, 0 resized.
+   * - F12
+     - The new flops load the frozen select gate's leaves, which raises
+       their slew and latency, and no clock buffer may be added.
+     - Medium
+     - The new flops are shared out evenly over the gate's leaves. Their
+       clock pins still saw up to 0.63 ns of slew at the slow corner, which
+       launches stage B late.
+     - The ECO revision's sign-off (clocks, electrical, corners). Open with
+       F6.
+   * - F13
+     - The new flops' scan stitching, chain lengths and shift hold were not
+       planned.
+     - Medium
+     - The new flops take the chain link into the nearest select register
+       (chain 1 grows from 888 to 920 flops).
+     - ``make eco-scan-sim`` through all eight chains; shift-mode hold in
+       the ECO revision's sign-off.
+   * - F14
+     - With half sums in ``sel_q`` and new pair registers, the netlist's
+       registers no longer match a patch written as a plain addition, and
+       any other reader of ``sel_q`` would see half sums.
+     - Medium
+     - The patch itself holds the split (``kick_split``, ``kick_adder``),
+       so the registers match. ``sel_q`` has no other reader than stage B
+       and its scan link, and the ECO stage moves every other load to the
+       sum.
+     - The sign-off equivalence of the final netlist with the patched RTL,
+       the ECO bench, and the proof of the patched RTL against its
+       synthesis.

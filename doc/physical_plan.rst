@@ -44,22 +44,99 @@ wires::
      - Cells, estimate at the slow corner
      - Left for wires
      - Setup slack at placement
-   * - A, base
+   * - A
      - 7.0 ns
      - 3.1 ns
      - 1.24 ns (run T3)
-   * - A, ECO (one 18-bit addition more)
-     - about 8.2 ns
-     - about 1.9 ns
-     - 1.06 ns (ECO trial)
    * - B
      - 8.5 ns
      - 1.6 ns
-     - 1.76 ns in the base, 2.42 ns in the ECO
+     - 1.76 ns (run T3)
 
 Each stage must keep at least 0.3 ns of setup slack at the slow corner after
-placement, in both revisions. Stage B leaves little for wires, so the whole
-loop is placed within a few hundred micrometres in the kick corridor.
+placement and at global routing, in both revisions. Stage B leaves little
+for wires, so the whole loop is placed within a few hundred micrometres in
+the kick corridor.
+
+Limiter loop in the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO adds the 16-bit feedback kick ``f`` to the selected 18-bit product
+before the saturation, so the loop gains one 18-bit addition. The ECO is a
+patch of the routed base, with at most 400 instances added or moved, the
+clock tree, macros and pins frozen, and new flops only on existing clock
+leaves. The base's routed stages set what is left for it. On the base of run
+R8, extracted at ss_100C_1v60:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup slack, base R8
+     - Cells and wires, ``d = 10.10 - slack / 1.05``
+     - Left for the addition, ``(slack - 0.3) / 1.05``
+   * - A (into ``sel_q``)
+     - 1.46 ns
+     - 8.71 ns
+     - 1.10 ns
+   * - B (from ``sel_q``)
+     - 1.85 ns
+     - 8.34 ns
+     - 1.48 ns
+
+An 18-bit addition at the slow corner takes 1.6 to 1.8 ns as synthesized
+alone for delay (a carry-propagate adder between registers), so it fits
+neither stage whole. Placed after the select in stage A (run E1) it missed
+by 2.07 ns. The kick, however, is known a clock before the select ends
+(``f_q`` loads at the entry edge and holds through the select edge, because
+``filter_valid`` is never high in two adjacent clocks). The addition is
+therefore split across the stage register:
+
+- Stage A forms, from the selected product ``p`` and the kick ``k``
+  (``f_q``, the base's existing kick register, sign-extended), the half sums
+  ``p ^ k`` and the generate and propagate of each bit pair. Each is a
+  function of two late product bits and early kick bits, two gates deep.
+  ``sel_q`` holds the half sums, and 17 new ``sel_generate_q`` and 15 new
+  ``sel_propagate_q`` registers hold the pair terms, on leaves of the select
+  clock gate and in the scan chain of the nearest select register.
+- Stage B resolves the carries in a parallel prefix over the pairs. The
+  saturation reads sum bits 15 to 17; the carries into bits 15 and 16 take
+  three levels and the carry into bit 17 four, and one exclusive-or gives
+  each sum bit. The saturation and the square read the sum exactly as the
+  base reads ``sel_q``.
+
+The ``x`` register takes the noise alone, so each product is
+``(n * T + 2^14) >> 15`` with ``n`` a 16-bit noise sample and ``T`` an
+unsigned 16-bit gain, within -65,536 to 65,535. With the 16-bit kick the sum
+lies within -98,304 to 98,302, so 18 bits hold it without a carry out of
+bit 17, and the saturation stays exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Added in the ECO, estimate at the slow corner
+     - Slack expected
+   * - A
+     - two gates (0.6 ns) and a new flop's wire (0.1 ns)
+     - 1.46 - 1.05 x 0.7 = 0.72 ns
+   * - B
+     - four gate levels and one exclusive-or (1.2 ns), 0.1 ns of wire
+     - 1.85 - 1.05 x 1.3 = 0.48 ns
+
+The estimate holds only if the new cells sit beside the ``sel_q`` register
+of their bit and beside the saturation gates, and if the new flops' clock
+pins see the tree's own slew. The routed base leaves no free sites there
+(40 um tiles around ``sel_q`` are 55 to 77% full, in pieces too small for a
+scan flop), and every cell that the ECO moves counts against its limit.
+*Runs* records what the layout gave: at global routing the ECO's cells
+landed up to 85 um from their aims, repair buffered the long nets, the new
+flops' clock pins saw up to 0.63 ns of slew on the shared leaves, and both
+stages missed (E4: A -0.59 ns, B -0.51 ns, 303 instances added and none
+moved). Room kept in the base beside the stage register placed the ECO's
+cells within 15 um, but cost the base's own loop about 1 ns in each stage
+(E5), and cones at the planned depth did no better (E6). The ECO revision's
+loop is open (review rows F4 to F14).
 
 The kick takes four clocks from the north input register to the south output
 register at zero delay, one under the specification's limit of five. The
@@ -312,18 +389,124 @@ The cells' power comes from the workload's activity.
 Clocks
 ------
 
-``bunch_clk`` enters at the middle of the west edge. Its trunk runs east
-along the middle of the strip and on through the channel, and a leaf tree
-hangs from it in every region. Each SRAM's clock pin is balanced with the
-interface registers beside it. ``hclk`` has a small tree of its own at the
-fabric end. The two clocks are asynchronous, and only the register bridge
-crosses between them.
+``bunch_clk`` enters at the middle of the west edge, and the tree builder
+builds its whole tree from that pin. No buffer is placed by hand. The root
+buffer stands beside the pin, and two more buffers carry the clock east
+along the middle of the strip, to x 1,044 um and x 1,916 um, where the tree
+first branches. The branches spread from there over the whole strip, west to
+the fabric end and east through the channel to the SRAMs, with their last
+buffers at x 5,054 um. Every register hangs 12 to 15 cells from the pin,
+with at most one clock gate on the way, and its leaf driver stands within a
+few micrometres of it. The SRAMs' clock pins are sinks of the same tree.
+``hclk`` has a small tree of its own at the fabric end, with its root at x
+47 um, seven branches and three cells from the pin to every register. The
+two clocks are asynchronous, and only the register bridge crosses between
+them.
 
-In run R5 the tree builder moved and copied the hand-placed trunk buffers,
-so the bunch clock's root stands at x 1,389 um rather than at the west pin,
-and the tree balances every register to a mean insertion of 5.04 ns at the
-slow corner. Every clock limit of the sign-off is met, but the trunk is not
-the one drawn here. The figures below are from run R5.
+The figures below are from run R8 (commit e05bf13), as the clock report
+gives them for each corner (``make clock-report``, which writes
+``build/clock_report/CORNER.rpt``). A latency is taken midway between the
+early and the late arrival under the 5% derates, with the port's driving
+cell, as the port budgets take it, and x counts from the west core edge.
+
+Insertion along the tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delay of ``bunch_clk`` is the sum of four parts: from the pin
+to the root buffer's output, along the trunk to its last buffer, through
+the nine to twelve branch levels to the leaf driver, and the leaf wire to
+the register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the way, mean over the registers
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - Pin to the root buffer's output, x 5 um
+     - 0.63 ns
+     - 0.35 ns
+     - 0.24 ns
+   * - Trunk, two buffers to x 1,916 um
+     - 1.04 ns
+     - 0.58 ns
+     - 0.39 ns
+   * - Branches to the leaf driver's output
+     - 3.52 ns
+     - 1.92 ns
+     - 1.27 ns
+   * - Leaf wire to the register
+     - 0.00 ns
+     - 0.00 ns
+     - 0.00 ns
+   * - Insertion delay, mean over 6,217 registers
+     - 5.20 ns
+     - 2.85 ns
+     - 1.89 ns
+   * - Spread over every register, latest minus earliest
+     - 0.24 ns
+     - 0.13 ns
+     - 0.10 ns
+
+The branches take two thirds of the insertion. Because the tree is balanced
+from the pin, the insertion is flat along the strip, although the trunk
+ends 1.9 mm east of the pin. The means of 500 um bins lie within 0.06 ns of
+each other at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - Registers
+     - ss_100C_1v60, min, mean and max
+     - tt_025C_1v80, mean
+     - ff_n40C_1v95, mean
+   * - 0 to 500
+     - 163
+     - 5.06, 5.18, 5.28 ns
+     - 2.83 ns
+     - 1.88 ns
+   * - 500 to 1,000
+     - 2,586
+     - 5.07, 5.20, 5.30 ns
+     - 2.85 ns
+     - 1.89 ns
+   * - 1,000 to 1,500
+     - 2,569
+     - 5.06, 5.20, 5.30 ns
+     - 2.85 ns
+     - 1.90 ns
+   * - 1,500 to 2,000
+     - 510
+     - 5.12, 5.22, 5.30 ns
+     - 2.86 ns
+     - 1.90 ns
+   * - 2,000 to 2,500
+     - 43
+     - 5.15, 5.16, 5.18 ns
+     - 2.85 ns
+     - 1.89 ns
+   * - 2,500 to 3,000
+     - 29
+     - 5.10, 5.17, 5.21 ns
+     - 2.86 ns
+     - 1.90 ns
+   * - 3,000 to 3,500
+     - 317
+     - 5.09, 5.17, 5.25 ns
+     - 2.85 ns
+     - 1.90 ns
+   * - SRAM clock pins, in the macro rows
+     - 16 pins
+     - 5.16, 5.30, 5.43 ns
+     - 2.92 ns
+     - 1.94 ns
+
+No register lies east of x 3,500 um, where only the SRAMs are clocked.
+
+Both clocks
+~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -331,18 +514,36 @@ the one drawn here. The figures below are from run R5.
    * - Figure
      - ``bunch_clk``
      - ``hclk``
+   * - Registers
+     - 6,217
+     - 104
+   * - Cells from the pin to a register
+     - 12 to 15
+     - 3
    * - Mean insertion delay at ss, tt and ff
-     - 5.04, 2.81 and 1.88 ns
-     - 1.18, 0.65 and 0.43 ns
-   * - Skew over every register at ss
-     - 0.23 ns
-     - not reported apart
-   * - Port registers, farthest from the mean at ss
-     - 0.07 ns (limit 0.5 ns)
-     - 0.06 ns (limit 0.6 ns)
-   * - Clock-pin slew at tt, worst
-     - 110 ps (limit 150 ps)
-     - within the same figure
+     - 5.20, 2.85 and 1.89 ns
+     - 1.18, 0.64 and 0.43 ns
+   * - Spread over every register at ss, tt and ff
+     - 0.24, 0.13 and 0.10 ns
+     - 0.08, 0.02 and 0.01 ns
+   * - Port registers, farthest from the mean at ss, tt and ff
+     - 0.09, 0.04 and 0.03 ns (limit 0.5 ns)
+     - 0.06, 0.02 and 0.01 ns (limit 0.6 ns)
+
+The port registers are the 46 north input and 29 south output registers on
+``bunch_clk``, and the 82 registers on ``hclk`` that the AHB-Lite inputs
+reach or that drive its outputs. The report measures no slew, which the
+sign-off run judges.
+
+The ECO revision keeps this tree. Its clock report (on
+``build/eco/final/cocoa_exc.odb``) finds as many cells at every level as in
+the base, over the same spans. Its mean insertion delay is 24 ps above the
+base at the slow corner (5.22 ns), 12 ps at tt and 6 ps at ff, and the mean
+of its port registers moves by 20 ps at most. Its 32 new flops hang on
+existing leaves of a limiter clock gate and load their drivers, so the
+latest register on those leaves arrives at 5.80 ns at the slow corner, 0.50
+ns after the base's latest. The spread over every register grows
+from 0.24 to 0.73 ns there, and the ECO's timing carries that skew.
 
 Scan and clock gating
 ---------------------

@@ -11,7 +11,7 @@ stage A forms the half sums and the generate and propagate of each bit
 pair about two gates after the selected product, and sel_q and the new
 sel_generate_q and sel_propagate_q hold them. Stage B resolves the carries
 in a parallel prefix (rtl/kick_split.sv and rtl/kick_adder.sv) ahead of
-the saturation. The sum lies within -98302 to 98300, so 18 bits hold it
+the saturation. The sum lies within -98304 to 98302, so 18 bits hold it
 and the saturation and the square read it as the base revision reads
 sel_q. Every other register keeps its name.
 
@@ -93,7 +93,7 @@ sel_q. Every other register keeps its name.
  
 -    // Saturate the kick (stage B)
 +    // Resolve the carries of the kick sum (stage B)
-+    // The sum lies within -98302 to 98300, so 18 bits hold it and the saturation reads it as the base
++    // The sum lies within -98304 to 98302, so 18 bits hold it and the saturation reads it as the base
 +    // revision reads sel_q.
 +    (* keep *) logic [17:0] kick_sum;
 +
