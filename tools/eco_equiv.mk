@@ -3,24 +3,38 @@
 ECO_EQUIV := $(ECO_DIR)/equiv
 ECO_FINAL_NETLIST := $(ECO_DIR)/final/$(DESIGN).v
 
-# Prove the ECO's final netlist against the patched RTL
-# The ECO patches the base's netlist, so the base's synthesis stages guide the search. The scan outputs exist
-# only in the chains, so they leave the reference and a copy of the netlist, as for the base. The tool refuses
-# paths through symbolic links, so it runs in the real folder with its inputs one level below.
-$(ECO_EQUIV)/passed: $(ECO_FINAL_NETLIST) $(ECO_DIR)/rtl/power_limiter.sv tools/eco_equiv.job
-	@test -d build/synth/stages || { echo "eco-equiv: no synthesis stages in build/synth/stages"; exit 1; }
-	rm -rf $(ECO_EQUIV)
-	mkdir -p $(ECO_EQUIV)/in
-	$(SYNTH_TOOL) ref --top $(DESIGN) --lib $(EQUIV_CELL_LIB) $(SRAM_LIBS:%=--lib %) --remove-port scan_out \
-	    --findings $(ECO_EQUIV)/in/findings.txt -o $(ECO_EQUIV)/in/ref.v $(ECO_RTL_FILES) \
-	    > $(ECO_EQUIV)/ref.log 2>&1 || { tail -20 $(ECO_EQUIV)/ref.log; exit 1; }
-	python3 scripts/drop_ports.py $(ECO_FINAL_NETLIST) scan_out $(ECO_EQUIV)/in/net.v
-	cp $(SRAM_LIBS) $(ECO_EQUIV)/in/
-	cp -r build/synth/stages $(ECO_EQUIV)/in/stages
-	sed -e 's|@TOP@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' \
-	    -e "s|@LIBS@|'$(EQUIV_CELL_LIB)', $(foreach lib,$(notdir $(SRAM_LIBS)),'in/$(lib)',)|" -e 's|,\]|]|' \
-	    tools/eco_equiv.job > $(ECO_EQUIV)/job.yaml
-	cd $$(realpath $(ECO_EQUIV)) && $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1 \
-	    || { tail -8 eqcheck.out; exit 1; }
-	grep -m1 'Verdict: EQUIVALENT' $(ECO_EQUIV)/eqcheck.out > $@
+.PHONY: eco-equiv-synth eco-equiv-final
+
+eco-equiv-synth: $(ECO_DIR)/equiv_synth/passed
+eco-equiv-final: $(ECO_DIR)/equiv_final/passed
+
+# Prove the ECO's synthesized netlist against the patched RTL
+$(ECO_DIR)/equiv_synth/passed: EQUIV_RTL = $(ECO_RTL_FILES)
+$(ECO_DIR)/equiv_synth/passed: EQUIV_STAGES = $(ECO_DIR)/build/synth/stages
+$(ECO_DIR)/equiv_synth/passed: $(ECO_NETLIST) $(ECO_DIR)/rtl/power_limiter.sv tools/equiv.job
+	$(equiv_proof)
+
+# Prove the ECO's final netlist against its synthesized netlist
+# Registers keep their names in both netlists and pair one to one, and each copy that the clock tree step made
+# of a clock gate pairs with the gate of the synthesized netlist. Together with eco-equiv-synth this proves the
+# final netlist against the patched RTL.
+$(ECO_DIR)/equiv_final/passed: $(ECO_FINAL_NETLIST) $(ECO_NETLIST) tools/eco_final.job
+	rm -rf $(@D)
+	mkdir -p $(@D)/in
+	@echo "equiv: $< against $(ECO_NETLIST), $(filter %.job,$^)"
+	python3 scripts/drop_ports.py $(ECO_NETLIST) scan_out $(@D)/in/golden.v
+	python3 scripts/drop_ports.py $< scan_out $(@D)/in/net.v
+	cp $(SRAM_LIBS) $(@D)/in/
+	sed -e 's|@TOP@|$(DESIGN)|' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBS@|$(EQUIV_LIBS)|" \
+	    $(filter %.job,$^) > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && $(EQUIV_TOOL) --config job.yaml > eqcheck.out 2>&1 || { tail -8 eqcheck.out; exit 1; }
+	grep -m1 'Verdict: EQUIVALENT' $(@D)/eqcheck.out > $@
 	@cat $@
+
+# Prove the ECO's final netlist directly against the patched RTL
+# The ECO patches the base's netlist, so the base's synthesis stages guide the search. The proof ends undecided
+# on the clock gates that the clock tree step copied, and the two proofs above stand in for it.
+$(ECO_EQUIV)/passed: EQUIV_RTL = $(ECO_RTL_FILES)
+$(ECO_EQUIV)/passed: EQUIV_STAGES = build/synth/stages
+$(ECO_EQUIV)/passed: $(ECO_FINAL_NETLIST) $(ECO_DIR)/rtl/power_limiter.sv tools/equiv.job
+	$(equiv_proof)
