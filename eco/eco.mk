@@ -90,9 +90,10 @@ include eco/checks.mk
 include eco/picture.mk
 
 # Whole sign-off of the ECO revision
-# The sign-off command judges the ECO layout against the patched RTL, and the project's own checks follow,
-# each whatever the others gave.
+# The sign-off command judges the ECO layout against the patched RTL, and the project's own checks and its
+# two-step proof follow, each whatever the others gave.
 eco-signoff: $(ECO_FINAL).gds eco-cases eco-handoff eco-picture
 	status=0; signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-equiv-synth eco-equiv-final || status=1; \
 	echo "eco-signoff: status $$status"; exit $$status
