@@ -31,6 +31,11 @@ foreach {name span patterns} $placement_regions {
         [microns [expr {$east - [$core xMin]}]] $count]
 }
 
+# Keep the room for an ECO free of cells during global placement
+lassign $eco_room_box room_x0 room_y0 room_x1 room_y1
+odb::dbBlockage_create $block [database_units $room_x0] [database_units $room_y0] [database_units $room_x1] \
+    [database_units $room_y1]
+
 # Spread the cells, timed against the functional constraints
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 global_placement -timing_driven -density $place_density

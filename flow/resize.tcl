@@ -14,6 +14,15 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Open the room for an ECO to repair and the later stages
+lassign $eco_room_box room_x0 room_y0 room_x1 room_y1
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] == [database_units $room_x0] && [$box yMin] == [database_units $room_y0]} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # Buffer the ports
 # buffer_ports passes over inputs held by case analysis, so test_mode and scan_en get theirs by hand.
 buffer_ports -inputs -outputs

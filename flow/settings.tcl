@@ -77,6 +77,11 @@ set synchronizer_patterns {*u_*_sync.* *u_*_sync/*}
 # Placement
 set place_density 0.55
 set conb_padding 1
+# Room for an ECO of the limiter loop
+# Global placement keeps this box free at the limiter's stage register (x0 y0 x1 y1 in um from the die's lower
+# left corner), so that an ECO at the register finds free sites there. Repair and the clock tree may use it
+# later, and the fill takes the rest.
+set eco_room_box {706 472 754 544}
 # Placement regions along the strip, each from its start to its end in um from the core's west edge, with
 # the instances that it must hold. The filter region takes what is left between the corridor and the macros:
 # fenced as well, it pushed the slot phase and the register file's reads 3 to 4 ns past the clock.
