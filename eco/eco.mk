@@ -55,11 +55,16 @@ eco-timing: place eco-place
 	@echo "ECO revision"
 	@grep '^stage' $(ECO_DIR)/build/logs/stage_timing.log
 
-# Adder cones of the ECO netlist, for the patch of the routed base
+# Adder cones for the patch of the routed base
+# Stage A's cone is built from kit cells two gates deep, because the ECO netlist's is three to four gates deep
+# and stage A has no room for them. Stage B's is the ECO netlist's own.
 ECO_CONES := $(ECO_DIR)/patch/kick_a.cells $(ECO_DIR)/patch/kick_b.cells
-$(ECO_DIR)/patch/kick_%.cells: $(ECO_NETLIST) eco/kick_cone.py
+$(ECO_DIR)/patch/kick_a.cells: eco/kick_cells.py
 	@mkdir -p $(@D)
-	python3 eco/kick_cone.py $* $(ECO_NETLIST) $@
+	python3 eco/kick_cells.py $@
+$(ECO_DIR)/patch/kick_b.cells: $(ECO_NETLIST) eco/kick_cone.py
+	@mkdir -p $(@D)
+	python3 eco/kick_cone.py b $(ECO_NETLIST) $@
 
 # ECO layout on the routed base
 ECO_FINAL := $(ECO_DIR)/final/$(DESIGN)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Kick adder cones of the ECO netlist"""
+"""Kick adder cone of the ECO netlist"""
 
 import argparse
 import re
@@ -11,12 +11,6 @@ OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "SUM", "COUT"}
 
 # Each cone: its end nets, named by a pattern over bit ranges, and the nets at which it starts
 CONES = {
-    "a": {
-        "ends": [("u_limiter.sel_q[{bit}]$_DFF_P_", "D", "sel_d", range(18)),
-                 ("u_limiter.sel_generate_q[{bit}]$_DFF_P_", "D", "generate_d", range(17)),
-                 ("u_limiter.sel_propagate_q[{bit}]$_DFF_P_", "D", "propagate_d", range(2, 17))],
-        "boundary": re.compile(r'^u_limiter\.(prod_sel|f_q)\[(\d+)\]$'),
-    },
     "b": {
         "ends": [("u_limiter.kick_sum[{bit}]", None, "kick_sum", range(18))],
         "boundary": re.compile(r'^u_limiter\.(sel_q|sel_generate_q|sel_propagate_q)\[(\d+)\]$'),

@@ -269,6 +269,41 @@ for {set bit 0} {$bit < 18} {incr bit} {
 }
 set start_x [expr {[tcl::mathop::+ {*}[lmap point $sel_centers { lindex $point 0 }]] / 18}]
 set start_y [expr {[tcl::mathop::+ {*}[lmap point $sel_centers { lindex $point 1 }]] / 18}]
+# With room kept in the base, the stage register moves into it beside its new flops and stage A's cells,
+# three bits to a row of the room; without, each bit's cells go to its sel_q flop.
+set moved_registers {}
+if {[info exists eco_room_box]} {
+    lassign $eco_room_box room_x0 room_y0 room_x1 room_y1
+    set room_x0 [database_units $room_x0]
+    set room_y0 [database_units $room_y0]
+    set room_x1 [database_units $room_x1]
+    set room_y1 [database_units $room_y1]
+    proc bit_aim {bit} {
+        global room_x0 room_y0 room_x1 room_y1
+        set column [expr {$bit % 3}]
+        set row [expr {$bit / 3}]
+        list [expr {$room_x0 + ($column + 0.5) * ($room_x1 - $room_x0) / 3}] \
+            [expr {$room_y0 + ($row + 0.5) * ($room_y1 - $room_y0) / 6}]
+    }
+    for {set bit 0} {$bit < 18} {incr bit} {
+        set register [find_inst "u_limiter.sel_q\[$bit\]\$_DFF_P_"]
+        $register setPlacementStatus PLACED
+        unset held_in_place([$register getName])
+        set place($register) [bit_aim $bit]
+        lappend moved_registers $register
+        foreach iterm [$register getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched [$net getName] }
+        }
+    }
+    set start_x [expr {($room_x0 + $room_x1) / 2}]
+    set start_y [expr {($room_y0 + $room_y1) / 2}]
+} else {
+    proc bit_aim {bit} {
+        global sel_center
+        return $sel_center($bit)
+    }
+}
 set stage_b_cells {}
 set stage_a_inner {}
 foreach inst $added {
@@ -285,7 +320,7 @@ foreach inst $added {
         }
     }
     if {$aim_bit ne ""} {
-        set place($inst) $sel_center($aim_bit)
+        set place($inst) [bit_aim $aim_bit]
     } elseif {[string match u_limiter.kick_a_* [$inst getName]]} {
         lappend stage_a_inner $inst
     } else {
@@ -347,7 +382,7 @@ proc place_at_aims {cells} {
     puts [format "route_eco: %d cells placed, farthest %.1f um from its aim" [llength $cells] [microns $farthest]]
 }
 
-place_at_aims $added
+place_at_aims [concat $added $moved_registers]
 
 # Clock each new flop from the leaf of its nearest select register
 # The registers on the select clock gate are sel_q, power_q and leak_q. A new flop takes that register's
@@ -369,24 +404,48 @@ proc nearest_register {inst registers} {
     }
     return $best
 }
-# The new flops are shared out evenly over the leaves, so that each leaf's slew stays near the tree's.
+# The new flops are shared out evenly over the leaves whose drivers lie within reach of the stage register,
+# each to the nearest such driver with room, so that the clock wires stay short. Most of the select gate's
+# leaves clock power_q and leak_q at the south edge, half a millimetre away.
 set select_leaves [lsort -unique [lmap register $select_registers { [pin_net $register CLK] getName }]]
-set leaf_limit [expr {([llength $new_flops] + [llength $select_leaves] - 1) / [llength $select_leaves] + 1}]
-puts "route_eco: [llength $select_leaves] select leaves, at most $leaf_limit new flops on each"
+set leaf_reach [database_units 150.0]
+lassign [center [lindex $new_flops 0]] first_x first_y
+set near_leaves 0
+foreach name $select_leaves {
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        lassign [center [$iterm getInst]] dx dy
+        if {abs($dx - $first_x) + abs($dy - $first_y) <= $leaf_reach} { incr near_leaves }
+    }
+}
+if {!$near_leaves} { error "route_eco: no select leaf driver within reach of the new flops" }
+set leaf_limit [expr {([llength $new_flops] + $near_leaves - 1) / $near_leaves + 1}]
+puts "route_eco: $near_leaves select leaves within reach, at most $leaf_limit new flops on each"
+foreach name $select_leaves {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set leaf_driver($name) [center [$iterm getInst]] }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [info exists leaf_driver($name)]} {
+            set leaf_register($name) [$iterm getInst]
+            if {[$iterm getInst] in $select_registers} break
+        }
+    }
+}
 foreach flop $new_flops {
     lassign [center $flop] x y
-    set choices [lsort -real -index 0 [lmap register $select_registers {
-        lassign [center $register] rx ry
-        list [expr {abs($rx - $x) + abs($ry - $y)}] $register
+    set choices [lsort -real -index 0 [lmap name [array names leaf_driver] {
+        lassign $leaf_driver($name) dx dy
+        list [expr {abs($dx - $x) + abs($dy - $y)}] $name
     }]]
     set neighbour ""
     foreach choice $choices {
-        lassign $choice distance register
-        set net [pin_net $register CLK]
-        if {![info exists leaf_flops($net)]} { set leaf_flops($net) 0 }
-        if {$leaf_flops($net) < $leaf_limit} {
-            set neighbour $register
-            incr leaf_flops($net)
+        lassign $choice distance name
+        if {![info exists leaf_flops($name)]} { set leaf_flops($name) 0 }
+        if {$leaf_flops($name) < $leaf_limit} {
+            set neighbour $leaf_register($name)
+            incr leaf_flops($name)
             break
         }
     }
@@ -555,11 +614,13 @@ foreach name [lsort -unique $touched] {
 }
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 
-# Size the loop's cells on the late paths
-# Cells on paths into either loop stage with less than the stage margin may take another size, and nothing
-# else changes. A cell that no longer fits between its held neighbours moves to the nearest free site.
+# Size and buffer the loop's cells on the late paths
+# Cells on paths into either loop stage with less than the margin may take another size, swap pins or get a
+# buffer, and every other cell stays. The margin is kept low, because each buffer counts against the ECO's
+# limit: 0.2 ns took 202 buffers, 0.1 ns takes about 130. A resized cell that no longer fits between its
+# held neighbours moves to the nearest free site.
 estimate_parasitics -global_routing
-set loop_margin 0.35
+set loop_margin 0.1
 set loop_ends [get_cells {u_limiter.sel_q[*]* u_limiter.sel_generate_q[*]* u_limiter.sel_propagate_q[*]* u_limiter.power_q[*]* u_limiter.leak_q[*]*
     u_limiter.sum_q[*]* u_limiter.carry_q[*]* u_limiter.drive_kick[*]*}]
 set sizable {}
@@ -574,15 +635,12 @@ foreach path [find_timing_paths -path_delay max -to $loop_ends -group_path_count
     }
 }
 puts "route_eco: [array size sizing] cells on loop paths under $loop_margin ns"
-foreach net [$block getNets] {
-    $net setDoNotTouch 1
-}
 foreach inst [$block getInsts] {
     set master_before($inst) [[$inst getMaster] getName]
     if {![info exists sizing($inst)]} { $inst setDoNotTouch 1 }
 }
 global_route -start_incremental
-repair_timing -setup -sequence size -setup_margin $loop_margin -skip_last_gasp
+repair_timing -setup -sequence size,swap,buffer -setup_margin $loop_margin -skip_last_gasp
 foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
@@ -600,11 +658,20 @@ foreach inst [array names sizing] {
         }
     }
 }
-puts "route_eco: [llength $resized_loop] loop cells resized"
+set loop_buffers {}
+foreach inst [$block getInsts] {
+    if {![info exists master_before($inst)]} {
+        lappend loop_buffers $inst
+        lappend added $inst
+        set place($inst) [center $inst]
+    }
+}
+puts "route_eco: [llength $resized_loop] loop cells resized, [llength $loop_buffers] buffers added"
 set loop_nets {}
-if {[llength $resized_loop]} {
-    place_at_aims $resized_loop
-    foreach inst $resized_loop {
+set loop_changed [concat $resized_loop $loop_buffers]
+if {[llength $loop_changed]} {
+    place_at_aims $loop_changed
+    foreach inst $loop_changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend loop_nets [$net getName] }
