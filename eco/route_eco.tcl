@@ -269,9 +269,8 @@ for {set bit 0} {$bit < 18} {incr bit} {
 }
 set start_x [expr {[tcl::mathop::+ {*}[lmap point $sel_centers { lindex $point 0 }]] / 18}]
 set start_y [expr {[tcl::mathop::+ {*}[lmap point $sel_centers { lindex $point 1 }]] / 18}]
-# With room kept in the base, the stage register moves into it beside its new flops and stage A's cells,
-# three bits to a row of the room; without, each bit's cells go to its sel_q flop.
-set moved_registers {}
+# With room kept in the base, each bit's stage A cells and new flops go to their own part of the room, three
+# bits to a row, beside the sel_q flops that stay around it; without, to the bit's sel_q flop.
 if {[info exists eco_room_box]} {
     lassign $eco_room_box room_x0 room_y0 room_x1 room_y1
     set room_x0 [database_units $room_x0]
@@ -284,17 +283,6 @@ if {[info exists eco_room_box]} {
         set row [expr {$bit / 3}]
         list [expr {$room_x0 + ($column + 0.5) * ($room_x1 - $room_x0) / 3}] \
             [expr {$room_y0 + ($row + 0.5) * ($room_y1 - $room_y0) / 6}]
-    }
-    for {set bit 0} {$bit < 18} {incr bit} {
-        set register [find_inst "u_limiter.sel_q\[$bit\]\$_DFF_P_"]
-        $register setPlacementStatus PLACED
-        unset held_in_place([$register getName])
-        set place($register) [bit_aim $bit]
-        lappend moved_registers $register
-        foreach iterm [$register getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched [$net getName] }
-        }
     }
     set start_x [expr {($room_x0 + $room_x1) / 2}]
     set start_y [expr {($room_y0 + $room_y1) / 2}]
@@ -382,18 +370,124 @@ proc place_at_aims {cells} {
     puts [format "route_eco: %d cells placed, farthest %.1f um from its aim" [llength $cells] [microns $farthest]]
 }
 
-place_at_aims [concat $added $moved_registers]
+place_at_aims $added
 
-# Clock each new flop from the leaf of its nearest select register
-# The registers on the select clock gate are sel_q, power_q and leak_q. A new flop takes that register's
-# clock and scan enable nets.
+# Find the clock gate above a leaf, or none for a leaf of the ungated clock
+proc leaf_gate {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {[$driver findITerm GCLK] ne "NULL"} { return [$driver getName] }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    error "route_eco: no end above clock net [$net getName]"
+}
+
+# Clock the new flops from the select gate's leaves whose drivers lie within reach of the stage register
+# Each flop takes the nearest driver with room, so that the clock wires stay short and each leaf's slew
+# within the limit. Most of the gate's leaves clock power_q and leak_q at the south edge, half a millimetre
+# away.
+set leaf_reach [database_units 220.0]
+lassign [center [lindex $new_flops 0]] first_x first_y
+set select_gate [leaf_gate [pin_net [find_inst "u_limiter.sel_q\[0\]\$_DFF_P_"] CLK]]
+set leaves {}
+foreach net [$block getNets] {
+    if {![string match clknet_leaf_* [$net getName]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} continue
+    lassign [center $driver] dx dy
+    if {abs($dx - $first_x) + abs($dy - $first_y) > $leaf_reach} continue
+    if {[leaf_gate $net] ne $select_gate} continue
+    lappend leaves $net
+    set leaf_driver($net) [list $dx $dy]
+    set leaf_flops($net) 0
+}
+if {![llength $leaves]} { error "route_eco: no select clock leaf within reach of the new flops" }
+set limit [expr {([llength $new_flops] + [llength $leaves] - 1) / [llength $leaves]}]
+puts "route_eco: [llength $leaves] select clock leaves within reach, at most $limit new flops on each"
+foreach flop $new_flops {
+    lassign [center $flop] x y
+    set best ""
+    foreach net $leaves {
+        if {$leaf_flops($net) >= $limit} continue
+        lassign $leaf_driver($net) dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+    }
+    if {$best eq ""} { error "route_eco: no select leaf with room for [$flop getName]" }
+    lassign $best distance leaf
+    incr leaf_flops($leaf)
+    [$flop findITerm CLK] connect $leaf
+    lappend touched [$leaf getName]
+    puts [format "route_eco: %s on %s, %.1f um from its driver" [$flop getName] [$leaf getName] [microns $distance]]
+}
+
+# Drive the new flops' scan enables from buffers of their own
+# The base's scan enable leaves have little room under the slew limit, so each group of eight new flops
+# gets a buffer at its middle, fed from the enable net of the nearest scan flop, a different net for each.
+set enable_sources {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCE] eq "NULL" || [lsearch -exact $new_flops $inst] >= 0} continue
+    set net [[$inst findITerm SCE] getNet]
+    if {$net ne "NULL"} { lappend enable_sources [list $inst $net] }
+}
+set enable_buffers {}
+set by_position [lsort -command {apply {{a b} {
+        lassign [center $a] ax ay
+        lassign [center $b] bx by
+        expr {$ay + $ax < $by + $bx ? -1 : 1}
+    }}} $new_flops]
+for {set first 0} {$first < [llength $by_position]} {incr first 8} {
+    set group [lrange $by_position $first [expr {$first + 7}]]
+    set sum_x 0
+    set sum_y 0
+    foreach flop $group {
+        lassign [center $flop] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set best ""
+    foreach source $enable_sources {
+        lassign $source inst net
+        if {[info exists enable_fed($net)]} continue
+        lassign [center $inst] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+    }
+    set enable_fed([lindex $best 1]) 1
+    set index [llength $enable_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_4] u_limiter.eco_scan_enable_$index]
+    [$buffer findITerm A] connect [lindex $best 1]
+    set output [odb::dbNet_create $block u_limiter.eco_scan_enable_$index]
+    [$buffer findITerm X] connect $output
+    foreach flop $group {
+        [$flop findITerm SCE] connect $output
+    }
+    set place($buffer) [list $x $y]
+    lappend enable_buffers $buffer
+    lappend added $buffer
+    lappend touched [[lindex $best 1] getName] [$output getName]
+}
+place_at_aims $enable_buffers
+puts "route_eco: [llength $enable_buffers] scan enable buffers added"
+
+# Find the select registers, whose chain link the new flops join
 set select_registers {}
 foreach inst [$block getInsts] {
     if {[regexp {^u_limiter\.(sel_q|power_q|leak_q)\\?\[} [$inst getName]] && [lsearch -exact $new_flops $inst] < 0} {
         lappend select_registers $inst
     }
 }
-if {![llength $select_registers]} { error "route_eco: no select register" }
 proc nearest_register {inst registers} {
     lassign [center $inst] x y
     set best ""
@@ -403,59 +497,6 @@ proc nearest_register {inst registers} {
         if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $register] }
     }
     return $best
-}
-# The new flops are shared out evenly over the leaves whose drivers lie within reach of the stage register,
-# each to the nearest such driver with room, so that the clock wires stay short. Most of the select gate's
-# leaves clock power_q and leak_q at the south edge, half a millimetre away.
-set select_leaves [lsort -unique [lmap register $select_registers { [pin_net $register CLK] getName }]]
-set leaf_reach [database_units 150.0]
-lassign [center [lindex $new_flops 0]] first_x first_y
-set near_leaves 0
-foreach name $select_leaves {
-    foreach iterm [[$block findNet $name] getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        lassign [center [$iterm getInst]] dx dy
-        if {abs($dx - $first_x) + abs($dy - $first_y) <= $leaf_reach} { incr near_leaves }
-    }
-}
-if {!$near_leaves} { error "route_eco: no select leaf driver within reach of the new flops" }
-set leaf_limit [expr {([llength $new_flops] + $near_leaves - 1) / $near_leaves + 1}]
-puts "route_eco: $near_leaves select leaves within reach, at most $leaf_limit new flops on each"
-foreach name $select_leaves {
-    set net [$block findNet $name]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set leaf_driver($name) [center [$iterm getInst]] }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && [info exists leaf_driver($name)]} {
-            set leaf_register($name) [$iterm getInst]
-            if {[$iterm getInst] in $select_registers} break
-        }
-    }
-}
-foreach flop $new_flops {
-    lassign [center $flop] x y
-    set choices [lsort -real -index 0 [lmap name [array names leaf_driver] {
-        lassign $leaf_driver($name) dx dy
-        list [expr {abs($dx - $x) + abs($dy - $y)}] $name
-    }]]
-    set neighbour ""
-    foreach choice $choices {
-        lassign $choice distance name
-        if {![info exists leaf_flops($name)]} { set leaf_flops($name) 0 }
-        if {$leaf_flops($name) < $leaf_limit} {
-            set neighbour $leaf_register($name)
-            incr leaf_flops($name)
-            break
-        }
-    }
-    if {$neighbour eq ""} { error "route_eco: no select leaf with room for [$flop getName]" }
-    set leaf [pin_net $neighbour CLK]
-    [$flop findITerm CLK] connect $leaf
-    [$flop findITerm SCE] connect [pin_net $neighbour SCE]
-    lappend touched [$leaf getName] [[pin_net $neighbour SCE] getName]
-    puts [format "route_eco: %s on %s, %.1f um from %s" [$flop getName] [$leaf getName] [microns $distance] \
-        [$neighbour getName]]
 }
 
 # Put the new flops into the chain of the nearest select register
@@ -534,16 +575,17 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 
 # Repair the ECO's own nets on their global routes
 # Every other net and cell is held with dont_touch, so that repair buffers only the touched nets and resizes
-# only the new cells and the drivers of those nets. Clock and scan enable nets stay held too.
+# only the new cells and the drivers of those nets. Clock nets stay held. The scan enable nets that took new
+# flops are repaired too, because the base's enable tree leaves little room under the slew limit; scan_en
+# is under case analysis, so repair is told to look at it.
 estimate_parasitics -global_routing
 report_corners
 foreach flop $new_flops {
-    set scan_enable([pin_net $flop SCE]) 1
     set clock_leaf([pin_net $flop CLK]) 1
 }
 foreach name $touched {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [info exists scan_enable($net)]} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     if {[info exists clock_leaf($net)]} continue
     set repairable($net) 1
 }
@@ -569,7 +611,7 @@ foreach inst [$block getInsts] {
 puts "route_eco: $held_nets nets and $held_cells cells held for repair"
 global_route -start_incremental
 set_opt_config -keep_logic 1
-repair_design
+repair_design -case_ports
 repair_timing -setup -few_cells -skip_pin_swap -skip_remap -skip_gate_cloning -skip_cell_moves -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 foreach net [$block getNets] {
