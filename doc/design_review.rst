@@ -225,18 +225,21 @@ rows S1 to S6 from the second review, and the fixes are those that
      - High
      - The addition is split across the stage register (*Cocoa-EXC
        physical plan*, Limiter loop in the ECO revision): half sums and
-       pair terms in stage A, a parallel prefix in stage B. Both stages
-       still miss at global routing, so the ECO revision is not signed off.
-     - ECO runs E1 and E3 to E6; the ECO revision's sign-off. Open.
+       pair terms in stage A, a parallel prefix in stage B. With room in
+       the base (F5) both stages meet setup, but keep 0.17 and 0.26 ns at
+       global routing against the plan's 0.3 ns.
+     - ECO runs E1 and E3 to E7; the ECO revision's sign-off. Setup met,
+       margin open.
    * - F5
      - The routed base has no free sites beside the stage register, so the
        ECO's cells land up to 85 um from their aims and every cell moved to
        make room counts against the limit of 400.
      - High
-     - Room kept in the base was tried and not kept: one free site beside
-       every loop cell takes no ECO cell, and 28 sites beside each ``sel_q``
-       flop cost the base's loop about 1 ns in each stage.
-     - ECO run E5. Open.
+     - Global placement of the base keeps a 48 x 72 um box at the stage
+       register free, and the ECO's cells land within 11 um of their aims.
+       Free sites beside every loop cell, or beside each ``sel_q`` flop, were
+       tried first and spread the loop.
+     - ECO runs E5 and E7; base run R9 (loop stages 1.70 and 1.73 ns).
 
 The revised limiter loop of the ECO revision was reviewed in the same way,
 by a reviewer who got only the requirements and the revised plan. Rows F6 to
@@ -256,9 +259,11 @@ F14 are its findings.
        cost of the addition and the wires seen in E1 and E4, both stages
        stay negative, also with room kept in the base.
      - High
-     - None within the ECO's limits. The target stays open in the pending
-       list with E4's figures.
-     - ECO runs E4 to E6; the ECO revision's sign-off. Open.
+     - Room in the base, a stage A cone two gates deep, new flops on the
+       near leaves and a repair of the loop's cells close setup at sign-off
+       (0.19 to 0.27 ns) within 357 instances. The 0.3 ns at global routing stays
+       open.
+     - ECO run E7 and the ECO revision's sign-off. Margin open.
    * - F7
      - The 18-bit sum drops the carry out of bit 17, so a sum beyond
        +-131,071 would wrap and the saturated kick would change sign.
@@ -310,11 +315,12 @@ F14 are its findings.
      - The new flops load the frozen select gate's leaves, which raises
        their slew and latency, and no clock buffer may be added.
      - Medium
-     - The new flops are shared out evenly over the gate's leaves. Their
-       clock pins still saw up to 0.63 ns of slew at the slow corner, which
-       launches stage B late.
-     - The ECO revision's sign-off (clocks, electrical, corners). Open with
-       F6.
+     - The new flops go to the five select leaves within reach of the
+       stage register, seven on each, which holds their launch near
+       ``sel_q``'s. Those leaves then reach 185 ps of clock slew at the
+       typical corner against 150 ps, and the frozen tree may gain no
+       buffer.
+     - The ECO revision's sign-off (clocks). Open.
    * - F13
      - The new flops' scan stitching, chain lengths and shift hold were not
        planned.

@@ -129,14 +129,18 @@ of their bit and beside the saturation gates, and if the new flops' clock
 pins see the tree's own slew. The routed base leaves no free sites there
 (40 um tiles around ``sel_q`` are 55 to 77% full, in pieces too small for a
 scan flop), and every cell that the ECO moves counts against its limit.
-*Runs* records what the layout gave: at global routing the ECO's cells
-landed up to 85 um from their aims, repair buffered the long nets, the new
-flops' clock pins saw up to 0.63 ns of slew on the shared leaves, and both
-stages missed (E4: A -0.59 ns, B -0.51 ns, 303 instances added and none
-moved). Room kept in the base beside the stage register placed the ECO's
-cells within 15 um, but cost the base's own loop about 1 ns in each stage
-(E5), and cones at the planned depth did no better (E6). The ECO revision's
-loop is open (review rows F4 to F14).
+*Runs* records what the layout gave. On the base of R8 the ECO's cells
+landed up to 85 um from their aims, repair buffered the long nets, and the
+new flops went to the select gate's leaves at the south edge; both stages
+missed (E4: A -0.59 ns, B -0.51 ns). The base therefore keeps a 48 x 72 um
+box at the stage register free during global placement (R9), which costs
+its own loop nothing (1.70 and 1.73 ns). In it the ECO's cells land within
+11 um of their aims, stage A's cone is built two gates deep, the new flops
+take the five select leaves within reach, and the loop's cells under 0.1 ns
+are sized and buffered. Both stages then keep 0.17 and 0.26 ns at global
+routing and meet setup at sign-off, within 357 instances (E7). The 0.3 ns
+margin and the clock slew of those five leaves stay open (review rows F4,
+F6 and F12).
 
 The kick takes four clocks from the north input register to the south output
 register at zero delay, one under the specification's limit of five. The

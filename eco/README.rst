@@ -98,17 +98,20 @@ takes the fill out and holds every placed cell, then:
 #. loads ``x_q`` from the nets that load ``n_q`` and sweeps the old adder;
 #. takes ``sel_q``'s D pins off the select and adds the 32 pair registers,
    on ``sel_q``'s master;
-#. copies stage A's and stage B's cones from the ECO netlist
-   (``eco/kick_cone.py``) and moves every load of ``sel_q`` other than scan
-   links to ``kick_sum``;
-#. aims stage A's cells and the new flops at the ``sel_q`` flop of their
-   bit and stage B's at the mean of their neighbours, and lets the detailed
-   placer put them on free sites while every other cell stays;
-#. hangs each new flop on the leaf of the nearest select register, at most
-   four on a leaf, and puts them in bit order into the chain link of the
-   nearest select register;
-#. routes the touched nets globally, repairs only them, sizes the loop's
-   cells on late paths, and reports both stages;
+#. copies stage A's cone from ``eco/kick_cells.py`` (kit cells, two gates
+   deep) and stage B's from the ECO netlist (``eco/kick_cone.py``), and
+   moves every load of ``sel_q`` other than scan links to ``kick_sum``;
+#. aims stage A's cells and the new flops at their bit's part of the room
+   that the base keeps at the stage register, and stage B's at the mean of
+   their neighbours, and lets the detailed placer put them on free sites
+   while every other cell stays;
+#. hangs the new flops on the select gate's leaves whose drivers lie within
+   220 um, shared evenly, drives their scan enables from four buffers of
+   their own and puts them in bit order into the chain link of the nearest
+   select register;
+#. routes the touched nets globally, repairs only them and the new flops'
+   scan enable nets, sizes and buffers the loop's cells under 0.1 ns, and
+   reports both stages;
 #. routes on the tracks, mends antennas where the routed check finds them,
    fills and writes the database, DEF and netlists.
 
@@ -119,10 +122,10 @@ Results
 -------
 
 *Runs* (Re-planning the ECO's loop) records every attempt. On the base of
-R8, the committed stage (run E4) routes in 2 minutes with no router
-violation and adds 303 instances and moves none (137 removed, none
-resized). Both loop stages miss at global routing, stage A by 0.59 ns and
-stage B by 0.51 ns at ss_100C_1v60, because the ECO's cells land up to 85 um
-from their aims and the new flops' clock pins see up to 0.63 ns of slew on
-the shared leaves. The ECO revision is therefore not signed off; the open
-items are in ``signoff/pending``.
+R9, which keeps room at the stage register, the committed stage (run E7)
+routes in 33 s with no router violation and adds 357 instances, moves none
+and removes 131. The loop stages keep 0.17 and 0.26 ns at global routing
+at ss_100C_1v60, and the sign-off's extraction gives the layout 0.27 ns of
+setup slack. The five select leaves that clock the 32 new flops reach
+185 ps of clock slew at the typical corner against 150 ps, and the loop's
+margin stays under the plan's 0.3 ns; both stand in ``signoff/pending``.

@@ -2,7 +2,7 @@ Re-planning the ECO's loop
 ==========================
 
 Run E1 showed that the feedback kick's 18-bit addition does not fit stage A
-after the product select. Runs E3 to E6 tried the directions that the review
+after the product select. Runs E3 to E7 tried the directions that the review
 of F4 named, each judged at global routing with ``ECO_STOP=groute`` (about
 20 s on four threads), and E4 was routed to the end. Slack is at
 ss_100C_1v60 on the global routes, from ``eco/stage_report.tcl``.
@@ -174,13 +174,66 @@ Freeing the cells around the flops' aims moved them closer, at the price of
 49 to 128 moved cells, and stage B still missed by 0.8 ns. The generator was
 not kept.
 
+E7: room at the stage register, compact cones, near leaves
+----------------------------------------------------------
+
+The runs above show where the time goes: cells far from their aims, slew
+buffers on the long nets, and new flops clocked from leaves half a
+millimetre away. E7 mends each cause, on a base (R9) whose global
+placement keeps a 48 x 72 um box at the stage register free (a hard
+blockage during global placement only, opened again before repair). The
+base's loop keeps 1.70 and 1.73 ns there, against 1.46 and 1.85 ns in R8.
+Then, on R9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change, cumulative
+     - Stage A
+     - Stage B
+   * - The E4 stage, on a base with a 36 x 54 um box instead (base loop 1.69
+       and 1.81 ns)
+     - -0.22 ns
+     - -0.40 ns
+   * - sel_q moved into the room as well (18 moved)
+     - -0.04 ns
+     - -0.33 ns
+   * - New flops on the select leaves whose drivers lie within reach (they
+       went to the south edge before)
+     - -0.03 ns
+     - -0.02 ns
+   * - Stage A's cone built from kit cells, two gates deep (E6's generator)
+     - 0.37 ns
+     - 0.06 ns
+   * - The loop's cells under 0.1 ns sized and buffered after the ECO's
+       repair
+     - 0.23 ns
+     - 0.17 ns
+   * - sel_q left in place, at most seven new flops a leaf, scan enable
+       buffers of their own, fed from nets other than sel_q's (committed)
+     - 0.17 ns
+     - 0.26 ns
+
+Sizing and buffering the loop at a margin of 0.2 ns reached 0.27 and 0.33
+ns, but with 202 buffers, over the instance limit; 0.35 ns took 374.
+Putting the propagate registers on the ungated clock, where leaves have
+room, moved their capture a gate's delay earlier and cost stage A 1.1 ns.
+
+The committed stage routes in 33 s with no router violation and adds 357
+instances (none moved, 131 removed). The sign-off command's extraction
+gives the ECO layout 0.19 ns of setup and 0.073 ns of hold slack, and the
+electrical check passes once the enable buffers are fed from nets other than
+``sel_q``'s (0.76 ns of enable slew against 0.75 ns before). Two limits
+still fail: the five select leaves, with seven new flops each,
+reach 185 ps of clock slew at the typical corner (limit 150 ps), and the
+loop stages keep less than the 0.3 ns at global routing that the plan asks.
+
 What limits the loop
 --------------------
 
-The base's routed loop keeps 1.46 and 1.85 ns. The split addition needs
-about 0.75 ns in stage A and 1.3 ns in stage B with ideal placement, which
-would leave 0.7 and 0.55 ns. In every layout the ECO's cells and flops lost
-1 to 1.4 ns more to wires and to the clock pins of flops on shared leaves,
-because the routed base has no room beside the stage register and the ECO
-may move no more than 400 cells to make it. The target stays open in
-``signoff/pending`` with E4's figures.
+The select gate has five leaves within reach of the stage register, all
+clkbuf_4 with two to five sinks, and the frozen tree may not gain a buffer.
+Thirty-two new flops on them exceed the clock slew limit, and fewer flops
+would need the propagate terms formed in stage B, a level deeper. Each
+stage keeps between 0.17 and 0.26 ns at global routing, against 0.3 ns in the plan, because every buffer
+that would add more counts against the limit of 400.

@@ -139,6 +139,67 @@ area the standard-cell area without macros.
      - 39,245 base, 195 added before repair
      - not kept
 
+   * - R8 base with the clock tree built from the pin, whole sign-off without --record
+     - e05bf13
+     - GDS, sign-off FAIL on the record alone (29 passed), own checks not run
+     - 1.65
+     - 0.00
+     - 0.08
+     - 0
+     - 0
+     - 39,245
+     - 550,830
+   * - E3 ECO with half sums in stage A, on R7's layout, to global routing
+     - not kept
+     - global routing
+     - -0.50
+     - not kept
+     - not timed
+     - not kept
+     - not routed
+     - 39,245 base
+     - not kept
+   * - E4 ECO with pair terms in stage A (kick_split, kick_adder), on R8
+     - 03f3d9b
+     - GDS of the ECO, own checks, proofs
+     - -0.59
+     - not kept
+     - not timed
+     - 0
+     - 0
+     - 303 added, 0 moved, 137 removed
+     - not kept
+   * - E5 room in the base, two ways, each with the ECO to global routing
+     - not kept
+     - global routing
+     - -0.86
+     - not kept
+     - not timed
+     - not kept
+     - not routed
+     - 39,245 base
+     - not kept
+   * - E6 cones built from kit cells, on R8, to global routing
+     - not kept
+     - global routing
+     - -0.83
+     - not kept
+     - not timed
+     - not kept
+     - not routed
+     - 39,245 base
+     - not kept
+   * - E7 ECO on R9 with room at the stage register, partial sign-off
+     - the commit that feeds the enable buffers from nets other than sel_q's
+     - GDS of the ECO, sign-off slack and electrical PASS, clocks FAIL
+     - 0.19
+     - 0.00
+     - 0.07
+     - 0
+     - 0
+     - 357 added, 0 moved, 131 removed
+     - not kept
 Records: *Trial netlist* (T1 to T3), *First routed pass* (R1 layout), *First whole sign-off* (R1 and R2),
-*Closing the layout misses* (R3 and R4), *ECO on the routed base* (E1 and E2) and *Sign-off from a clean
-checkout* (R5 to R7).
+*Closing the layout misses* (R3 and R4), *ECO on the routed base* (E1 and E2), *Sign-off from a clean
+checkout* (R5 to R7) and *Re-planning the ECO's loop* (E3 to E7). R8 and R9 are recorded in the release
+notes.
