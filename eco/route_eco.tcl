@@ -433,10 +433,11 @@ foreach flop $new_flops {
 # Drive the new flops' scan enables from buffers of their own
 # The base's scan enable leaves have little room under the slew limit, so each group of eight new flops
 # gets a buffer at its middle, fed from the enable net of the nearest scan flop, a different net for each.
+# Only flops count: a clock gate's SCE pin carries test_mode, not scan_en.
 # The enable net of sel_q is left out, since it reaches the limit with one more load.
 set enable_sources {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCE] eq "NULL" || [lsearch -exact $new_flops $inst] >= 0} continue
+    if {[$inst findITerm SCD] eq "NULL" || [lsearch -exact $new_flops $inst] >= 0} continue
     set net [[$inst findITerm SCE] getNet]
     if {$net ne "NULL"} { lappend enable_sources [list $inst $net] }
     if {[string match u_limiter.sel_q* [$inst getName]]} { set enable_fed($net) 1 }
