@@ -469,7 +469,8 @@ for {set first 0} {$first < [llength $by_position]} {incr first 8} {
     }
     set enable_fed([lindex $best 1]) 1
     set index [llength $enable_buffers]
-    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_4] u_limiter.eco_scan_enable_$index]
+    set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_4] \
+        u_limiter.eco_scan_enable_buffer_$index]
     [$buffer findITerm A] connect [lindex $best 1]
     set output [odb::dbNet_create $block u_limiter.eco_scan_enable_$index]
     [$buffer findITerm X] connect $output

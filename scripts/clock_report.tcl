@@ -108,9 +108,9 @@ proc center_x {inst} {
 
 # Walk the tree from a net to its sinks
 # Each register keeps the cells on its way from the pin. Only rising edges are followed, so an inverter, or a
-# load that is no buffer, clock gate, register, SRAM or diode, stops the report.
+# load that is no buffer, clock gate, register, SRAM, diode or antenna load, stops the report.
 proc walk {net path} {
-    global block clock_gate_pattern sinks macro_pins tree_cells
+    global block clock_gate_pattern sinks macro_pins tree_cells antenna_loads
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
@@ -133,7 +133,12 @@ proc walk {net path} {
             foreach other [$inst getITerms] {
                 if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend outputs $other }
             }
+            # Skip antenna diodes and the loads that antenna repair hangs on a net, buffers with no output net
             if {![llength $outputs] && [string match *__diode_* $master_name]} continue
+            if {![llength $outputs] && [regexp {__(buf|inv)_} $master_name]} {
+                incr antenna_loads
+                continue
+            }
             set library_cell [get_lib_cells -quiet */$master_name]
             if {[llength $outputs] != 1 || ![llength $library_cell] || ![get_property $library_cell is_buffer]} {
                 fail "clock reaches [$inst getName] ($master_name), which is no buffer, clock gate or register"
@@ -167,8 +172,10 @@ foreach clock $clocks {
     set sinks {}
     set macro_pins {}
     set tree_cells {}
+    set antenna_loads 0
     set bterm [$block findBTerm $clock]
     walk [$bterm getNet] {}
+    puts "clock_report: $antenna_loads antenna loads on the $clock tree left out"
     set timed {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [$pin instance]
