@@ -226,7 +226,7 @@ rows S1 to S6 from the second review, and the fixes are those that
      - The addition is split across the stage register (*Cocoa-EXC
        physical plan*, Limiter loop in the ECO revision): half sums and
        pair terms in stage A, a parallel prefix in stage B. With room in
-       the base (F5) both stages meet setup, but keep 0.17 and 0.26 ns at
+       the base (F5) both stages meet setup, but keep 0.26 and 0.18 ns at
        global routing against the plan's 0.3 ns.
      - ECO runs E1 and E3 to E7; the ECO revision's sign-off. Setup met,
        margin open.
@@ -261,7 +261,7 @@ F14 are its findings.
      - High
      - Room in the base, a stage A cone two gates deep, new flops on the
        near leaves and a repair of the loop's cells close setup at sign-off
-       (0.19 to 0.27 ns) within 357 instances. The 0.3 ns at global routing stays
+       (0.19 to 0.27 ns) within 256 instances. The 0.3 ns at global routing stays
        open.
      - ECO run E7 and the ECO revision's sign-off. Margin open.
    * - F7
@@ -317,7 +317,7 @@ F14 are its findings.
      - Medium
      - The new flops go to the five select leaves within reach of the
        stage register, seven on each, which holds their launch near
-       ``sel_q``'s. Those leaves then reach 185 ps of clock slew at the
+       ``sel_q``'s. Those leaves then reach 212 ps of clock slew at the
        typical corner against 150 ps, and the frozen tree may gain no
        buffer.
      - The ECO revision's sign-off (clocks). Open.

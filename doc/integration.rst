@@ -85,9 +85,9 @@ carry their antenna figures.
 
 Each Liberty file comes from a session that has only its own corner loaded,
 so the fast view carries the fast corner's clock-to-output. For
-``drive_kick[0]`` it is 6.15 ns at ss_100C_1v60, 3.29 ns at tt_025C_1v80
-and 2.15 ns at ff_n40C_1v95 on the base revision of run R8, and 6.17, 3.30
-and 2.15 ns on its ECO revision. The view is timed with its corner's
+``drive_kick[0]`` it is 6.10 ns at ss_100C_1v60, 3.26 ns at tt_025C_1v80
+and 2.13 ns at ff_n40C_1v95 on the base revision of run R9, and 6.11, 3.26
+and 2.13 ns on its ECO revision (run E8). The view is timed with its corner's
 extracted parasitics and the functional constraints, with ``test_mode`` and
 ``scan_en`` at 0, and without the constraints' port driving cell, which
 would otherwise be counted into every arc. Its clock insertion delay is
@@ -182,10 +182,10 @@ own budget must leave room for the block's share.
    * - Supply
      - 1.80 V typical
    * - Drop inside the block, per rail
-     - At most 54 mV, and 0.85 mV on the worse rail (run R5)
+     - At most 54 mV, and 0.85 mV on the worse rail (base, run R9)
    * - Power, cells and macros
-     - 96.5 mW on the workload's activity, 74 mW of it for the SRAMs
-       (run R5)
+     - 97.0 mW on the workload's activity, 74 mW of it for the SRAMs
+       (base, run R9)
    * - Strap pitch and positions
      - In the LEF
 
@@ -215,8 +215,8 @@ reset. Each clock has a tree of its own, built from its pin
 
 The insertion delay below is the mean latency over every register of the
 clock, and the spread runs from the earliest register to the latest. The
-figures are from the clock report of run R8 (commit e05bf13) on each
-revision's final layout, ``make clock-report``, with the port's driving
+figures are from the clock report on each revision's final layout of runs
+R9 and E8, ``make clock-report``, with the port's driving
 cell (``sky130_fd_sc_hd__buf_2``) as the port budgets take it. The Liberty
 views take an ideal edge at the pin, which gives the lower insertion in the
 last rows.
@@ -231,43 +231,45 @@ last rows.
      - ff_n40C_1v95
    * - ``bunch_clk`` insertion delay
      - Base
-     - 5.20 ns
-     - 2.85 ns
-     - 1.89 ns
+     - 5.10 ns
+     - 2.78 ns
+     - 1.84 ns
    * - ``bunch_clk`` insertion delay
      - ECO
-     - 5.22 ns
-     - 2.86 ns
-     - 1.90 ns
+     - 5.11 ns
+     - 2.78 ns
+     - 1.84 ns
    * - ``bunch_clk`` spread
      - Base
-     - 0.24 ns
-     - 0.13 ns
-     - 0.10 ns
+     - 0.32 ns
+     - 0.16 ns
+     - 0.11 ns
    * - ``bunch_clk`` spread
      - ECO
-     - 0.73 ns
-     - 0.39 ns
-     - 0.26 ns
+     - 0.34 ns
+     - 0.19 ns
+     - 0.13 ns
    * - ``hclk`` insertion delay and spread
      - Both
-     - 1.18 and 0.08 ns
-     - 0.64 and 0.02 ns
-     - 0.43 and 0.01 ns
+     - 1.10 and 0.02 ns
+     - 0.59 and 0.02 ns
+     - 0.40 and 0.02 ns
    * - ``bunch_clk`` insertion in the Liberty view
      - Base, ECO
-     - 4.94, 4.96 ns
-     - 2.71, 2.72 ns
-     - 1.80, 1.80 ns
+     - 4.87, 4.88 ns
+     - 2.65, 2.65 ns
+     - 1.75, 1.75 ns
    * - ``hclk`` insertion in the Liberty view
      - Both
-     - 0.88 ns
-     - 0.48 ns
-     - 0.32 ns
+     - 0.86 ns
+     - 0.46 ns
+     - 0.31 ns
 
-The ECO's wider spread comes from its 32 new flops, which load existing
-leaves in the limiter. The mean of its port registers stays within 20 ps
-of the base.
+The ECO's wider spread comes from its 32 new flops, which load five
+existing leaves of the limiter's select clock gate and reach 212 ps of
+clock slew at tt_025C_1v80 there, against the limit of 150 ps (open in the
+ECO revision). The mean of its port registers stays within 10 ps of the
+base.
 
 Every north and south port is registered at its pin. The port budgets
 count from the mean clock arrival over the block's registers on the port's

@@ -137,8 +137,8 @@ box at the stage register free during global placement (R9), which costs
 its own loop nothing (1.70 and 1.73 ns). In it the ECO's cells land within
 11 um of their aims, stage A's cone is built two gates deep, the new flops
 take the five select leaves within reach, and the loop's cells under 0.1 ns
-are sized and buffered. Both stages then keep 0.17 and 0.26 ns at global
-routing and meet setup at sign-off, within 357 instances (E7). The 0.3 ns
+are sized and buffered. Both stages then keep 0.26 and 0.18 ns at global
+routing and meet setup at sign-off, within 256 instances (E7). The 0.3 ns
 margin and the clock slew of those five leaves stay open (review rows F4,
 F6 and F12).
 
@@ -539,15 +539,18 @@ The port registers are the 46 north input and 29 south output registers on
 reach or that drive its outputs. The report measures no slew, which the
 sign-off run judges.
 
-The ECO revision keeps this tree. Its clock report (on
-``build/eco/final/cocoa_exc.odb``) finds as many cells at every level as in
-the base, over the same spans. Its mean insertion delay is 24 ps above the
-base at the slow corner (5.22 ns), 12 ps at tt and 6 ps at ff, and the mean
-of its port registers moves by 20 ps at most. Its 32 new flops hang on
-existing leaves of a limiter clock gate and load their drivers, so the
-latest register on those leaves arrives at 5.80 ns at the slow corner, 0.50
-ns after the base's latest. The spread over every register grows
-from 0.24 to 0.73 ns there, and the ECO's timing carries that skew.
+The release build R9 keeps room for the limiter ECO at the stage register,
+which moves the cells around it, and the tree builder then builds the same
+structure from the pin with a root at x 5 um, the trunk through x 805 and x
+1,693 um, and a mean insertion of 5.10, 2.78 and 1.84 ns at ss, tt and ff,
+with 0.32, 0.16 and 0.11 ns of spread. *Integration notes* gives these
+figures for both revisions.
+
+The ECO revision keeps this tree. In run E8 its 32 new flops hang on the
+five leaves of the limiter's select clock gate near the stage register,
+which raises its spread to 0.34 ns at the slow corner and the clock slew at
+those leaves to 212 ps at tt, against the limit of 150 ps (open). The mean
+of its port registers moves by less than 10 ps.
 
 Scan and clock gating
 ---------------------

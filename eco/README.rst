@@ -123,9 +123,9 @@ Results
 
 *Runs* (Re-planning the ECO's loop) records every attempt. On the base of
 R9, which keeps room at the stage register, the committed stage (run E7)
-routes in 33 s with no router violation and adds 357 instances, moves none
-and removes 131. The loop stages keep 0.17 and 0.26 ns at global routing
+routes in 33 s with no router violation and adds 256 instances, moves none
+and removes 131. The loop stages keep 0.26 and 0.18 ns at global routing
 at ss_100C_1v60, and the sign-off's extraction gives the layout 0.27 ns of
 setup slack. The five select leaves that clock the 32 new flops reach
-185 ps of clock slew at the typical corner against 150 ps, and the loop's
+212 ps of clock slew at the typical corner against 150 ps, and the loop's
 margin stays under the plan's 0.3 ns; both stand in ``signoff/pending``.

@@ -190,16 +190,36 @@ area the standard-cell area without macros.
      - 39,245 base
      - not kept
    * - E7 ECO on R9 with room at the stage register, partial sign-off
-     - the commit that feeds the enable buffers from nets other than sel_q's
-     - GDS of the ECO, sign-off slack and electrical PASS, clocks FAIL
-     - 0.19
+     - c2ef84e
+     - GDS of the ECO, sign-off slack and electrical PASS, clocks FAIL (180 ps of slew at tt)
+     - 0.28
      - 0.00
      - 0.07
      - 0
      - 0
-     - 357 added, 0 moved, 131 removed
+     - 256 added, 0 moved, 131 removed
      - not kept
+   * - R9 base with room for the ECO, make signoff from a clean checkout with --record
+     - 293ca92
+     - GDS, sign-off PASS, own checks PASS
+     - 1.70
+     - 0.00
+     - 0.07
+     - 0
+     - 0
+     - 39,245
+     - 554,793
+   * - E8 ECO revision on R9, make eco-signoff with --record in the same checkout
+     - 3bc92ce
+     - GDS of the ECO, sign-off FAIL (electrical; clocks open), own checks and both proofs PASS
+     - 0.26
+     - 0.00
+     - 0.07
+     - 0
+     - 0
+     - 256 added, 0 moved, 131 removed
+     - 557,476
 Records: *Trial netlist* (T1 to T3), *First routed pass* (R1 layout), *First whole sign-off* (R1 and R2),
 *Closing the layout misses* (R3 and R4), *ECO on the routed base* (E1 and E2), *Sign-off from a clean
-checkout* (R5 to R7) and *Re-planning the ECO's loop* (E3 to E7). R8 and R9 are recorded in the release
-notes.
+checkout* (R5 to R7) and *Re-planning the ECO's loop* (E3 to E8). R8 to R10 and E9 are in *Release
+notes*.
