@@ -433,10 +433,14 @@ Sign-off
      - Project checks
      - Equivalence
    * - Base
-     - TBD-RELEASE
-     - TBD-RELEASE
-     - TBD-RELEASE
+     - SIGNOFF PASS (R9 with --record; R10 with --release, 29 passed)
+     - Every own check passed (floorplan, scan shift of all eight chains,
+       power-up, measure, pin order), run R9
+     - The sign-off command's equiv and rtl checks; the placed netlist
+       proved against the RTL in CI
    * - ECO
-     - TBD-RELEASE
-     - TBD-RELEASE
-     - TBD-RELEASE
+     - SIGNOFF FAIL (E8 with --record: electrical failed, clocks open; E9 with --release: clocks and electrical failed, 28 passed)
+     - Every own check passed (instance count 256 added and 0 moved,
+       macros, floorplan, pin order, scan shift, power-up, measure), run E8
+     - The sign-off command's equiv check; the patched RTL proved against
+       the ECO's synthesis, and that against the final netlist, run E8

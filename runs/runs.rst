@@ -219,7 +219,27 @@ area the standard-cell area without macros.
      - 0
      - 256 added, 0 moved, 131 removed
      - 557,476
+   * - R10 signoff run --release on R9's layout
+     - 3a1a241
+     - sign-off PASS (29 passed, record within 2%)
+     - 1.70
+     - 0.00
+     - 0.07
+     - 0
+     - 0
+     - 39,245
+     - 554,793
+   * - E9 signoff run --release on E8's layout
+     - 3a1a241
+     - sign-off FAIL (28 passed; clocks, electrical)
+     - 0.26
+     - 0.00
+     - 0.07
+     - 0
+     - 0
+     - 256 added, 0 moved, 131 removed
+     - 557,476
 Records: *Trial netlist* (T1 to T3), *First routed pass* (R1 layout), *First whole sign-off* (R1 and R2),
 *Closing the layout misses* (R3 and R4), *ECO on the routed base* (E1 and E2), *Sign-off from a clean
-checkout* (R5 to R7) and *Re-planning the ECO's loop* (E3 to E8). R8 to R10 and E9 are in *Release
-notes*.
+checkout* (R5 to R7) and *Re-planning the ECO's loop* (E3 to E8). R8 to R10, E8 and E9 are summed up in
+*Release notes*.
