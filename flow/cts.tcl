@@ -12,6 +12,34 @@ set block [ord::get_db_block]
 clock_tree_synthesis -buf_list $clock_tree_cells -root_buf $clock_root_cell \
     -max_sink_slew $clock_sink_slew -clone_clock_gates
 
+# Strengthen the select leaves at the ECO room
+lassign $eco_room_box room_x0 room_y0 room_x1 room_y1
+set room_x [expr {($room_x0 + $room_x1) / 2.0}]
+set room_y [expr {($room_y0 + $room_y1) / 2.0}]
+set eco_leaves 0
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set driver ""
+    set stage_sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[string match $eco_stage_pattern [[$iterm getInst] getName]]} {
+            incr stage_sinks
+        }
+    }
+    if {$driver eq "" || !$stage_sinks} continue
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    if {abs($x - $room_x) + abs($y - $room_y) > $eco_leaf_reach} continue
+    puts [format "cts: ECO leaf %s, %s with %d stage sinks at (%.1f %.1f), now %s" [$net getName] \
+        [[$driver getMaster] getName] $stage_sinks $x $y $eco_leaf_cell]
+    replace_cell [get_cells [$driver getName]] $eco_leaf_cell
+    incr eco_leaves
+}
+if {!$eco_leaves} { error "cts: no select leaf within $eco_leaf_reach um of the ECO room" }
+
 # Time the ports against the tree
 set ::clock_tree_built 1
 read_modes

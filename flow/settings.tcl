@@ -82,6 +82,13 @@ set conb_padding 1
 # left corner), so that an ECO at the register finds free sites there. Repair and the clock tree may use it
 # later, and the fill takes the rest.
 set eco_room_box {706 472 754 544}
+# The ECO clocks its new flops from the select gate's leaves at the room. Each leaf that clocks the stage
+# register from within this reach of the room's centre (um) is built with a stronger cell, which holds its
+# clock-pin slew under 135 ps at typical with seven more flops on it, where clkbuf_4 gave 212 ps (run E8).
+# clkbuf_16 held it under 90 ps, but clocked the stage register 0.2 ns earlier, which stage A could not spare.
+set eco_stage_pattern {u_limiter.sel_q*}
+set eco_leaf_reach 150.0
+set eco_leaf_cell sky130_fd_sc_hd__clkbuf_8
 # Placement regions along the strip, each from its start to its end in um from the core's west edge, with
 # the instances that it must hold. The filter region takes what is left between the corridor and the macros:
 # fenced as well, it pushed the slot phase and the register file's reads 3 to 4 ns past the clock.
