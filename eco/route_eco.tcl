@@ -431,16 +431,49 @@ foreach flop $new_flops {
 }
 
 # Drive the new flops' scan enables from buffers of their own
-# The base's scan enable leaves have little room under the slew limit, so each group of eight new flops
-# gets a buffer at its middle, fed from the enable net of the nearest scan flop, a different net for each.
+# Each group of eight new flops gets a buffer at its middle, fed from the scan enable net whose driver lies
+# nearest, a different net for each. A net's slew grows with the wire to the new buffer, so the driver's
+# distance counts, not the nearest flop's, and a net already within 0.15 ns of the slew limit is passed over.
+# Slew is timed with the case analysis on scan_en lifted, since a held net shows none.
 # Only flops count: a clock gate's SCE pin carries test_mode, not scan_en.
-# The enable net of sel_q is left out, since it reaches the limit with one more load.
+estimate_parasitics -placement
+set test_ports [get_ports {test_mode scan_en}]
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis $test_ports
+}
+set_mode func
+set enable_slew_limit 0.75
+set enable_slew_room 0.15
 set enable_sources {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL" || [lsearch -exact $new_flops $inst] >= 0} continue
     set net [[$inst findITerm SCE] getNet]
-    if {$net ne "NULL"} { lappend enable_sources [list $inst $net] }
-    if {[string match u_limiter.sel_q* [$inst getName]]} { set enable_fed($net) 1 }
+    if {$net eq "NULL" || [info exists enable_seen($net)]} continue
+    set enable_seen($net) 1
+    set driver ""
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} { set slew [expr {max($slew, [get_property $pin slew_max])}] }
+    }
+    if {$driver eq ""} continue
+    if {$slew > $enable_slew_limit - $enable_slew_room} continue
+    lappend enable_sources [list $driver $net $slew]
+}
+foreach {mode level} {func 0 shift 1} {
+    set_mode $mode
+    set_case_analysis $level $test_ports
+}
+set_mode func
+foreach inst [$block getInsts] {
+    if {[string match u_limiter.sel_q* [$inst getName]] && [$inst findITerm SCE] ne "NULL"} {
+        set enable_fed([[$inst findITerm SCE] getNet]) 1
+    }
 }
 set enable_buffers {}
 set by_position [lsort -command {apply {{a b} {
@@ -461,12 +494,15 @@ for {set first 0} {$first < [llength $by_position]} {incr first 8} {
     set y [expr {$sum_y / [llength $group]}]
     set best ""
     foreach source $enable_sources {
-        lassign $source inst net
+        lassign $source driver net slew
         if {[info exists enable_fed($net)]} continue
-        lassign [center $inst] sx sy
+        lassign [center $driver] sx sy
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net $slew] }
     }
+    if {$best eq ""} { error "route_eco: no scan enable net with room for the group at [microns $x] [microns $y]" }
+    puts [format "route_eco: enable group %d fed from %s, driver %.1f um away, %.3f ns of slew" \
+        [expr {$first / 8}] [[lindex $best 1] getName] [microns [lindex $best 0]] [lindex $best 2]]
     set enable_fed([lindex $best 1]) 1
     set index [llength $enable_buffers]
     set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_4] \
@@ -580,8 +616,7 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 # Repair the ECO's own nets on their global routes
 # Every other net and cell is held with dont_touch, so that repair buffers only the touched nets and resizes
 # only the new cells and the drivers of those nets. Clock nets stay held. The scan enable nets that took new
-# flops are repaired too, because the base's enable tree leaves little room under the slew limit; scan_en
-# is under case analysis, so repair is told to look at it.
+# flops are repaired too, with the case analysis on scan_en lifted, since repair passes over a held net.
 estimate_parasitics -global_routing
 report_corners
 foreach flop $new_flops {
@@ -616,6 +651,7 @@ puts "route_eco: $held_nets nets and $held_cells cells held for repair"
 global_route -start_incremental
 set_opt_config -keep_logic 1
 repair_design -case_ports
+repair_test_nets
 repair_timing -setup -few_cells -skip_pin_swap -skip_remap -skip_gate_cloning -skip_cell_moves -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 foreach net [$block getNets] {
