@@ -60,3 +60,39 @@ endef
 
 $(eval $(call handoff_views,handoff,$(HANDOFF_DATABASE),$(HANDOFF_GDS),$(HANDOFF_NETLIST),$(HANDOFF_DIR)))
 $(eval $(call handoff_views,eco-handoff,$(ECO_HANDOFF_DATABASE),$(ECO_HANDOFF_GDS),$(ECO_HANDOFF_NETLIST),$(ECO_HANDOFF_DIR)))
+
+# Parasitics of the hand-off against another extraction
+# Each corner's session sums both SPEF files and times each at that corner in functional mode. The SPEF
+# variables take % for the corner. The timer finds no parasitics on a net without wires, so only routed
+# nets count towards the limit of missing nets.
+PARASITICS_CORNERS ?= $(HANDOFF_CORNERS)
+PARASITICS_MISSING_LIMIT ?= 0
+PARASITICS_LABELS ?= handoff signoff
+
+PARASITICS_DATABASE ?= $(HANDOFF_DATABASE)
+PARASITICS_SPEF ?= $(HANDOFF_DIR)/$(DESIGN)_%.spef
+PARASITICS_REFERENCE ?= build/signoff/$(DESIGN)/parasitics/%.spef
+PARASITICS_DIR ?= build/parasitics
+
+ECO_PARASITICS_DATABASE ?= $(ECO_HANDOFF_DATABASE)
+ECO_PARASITICS_SPEF ?= $(ECO_HANDOFF_DIR)/$(DESIGN)_%.spef
+ECO_PARASITICS_REFERENCE ?= build/signoff/$(DESIGN)_eco/parasitics/%.spef
+ECO_PARASITICS_DIR ?= build/eco/parasitics
+
+# compare_parasitics(TARGET, DATABASE, SPEF, REFERENCE, FOLDER)
+define compare_parasitics
+.PHONY: $(1)
+$(1): $(SRAM_LIBS)
+	@mkdir -p $(5)
+	for corner in $(PARASITICS_CORNERS); do \
+	    PARASITICS_DATABASE=$(2) PARASITICS_CORNER=$$$$corner \
+	        PARASITICS_SPEFS="$(subst %,$$$$corner,$(3)) $(subst %,$$$$corner,$(4))" \
+	        PARASITICS_LABELS="$(PARASITICS_LABELS)" PARASITICS_MISSING_LIMIT=$(PARASITICS_MISSING_LIMIT) \
+	        PARASITICS_REPORT=$(5)/$$$$corner.rpt $$(LAYOUT_RUN) scripts/compare_parasitics.tcl \
+	        > $(5)/$$$$corner.log 2>&1; \
+	    $$(call check_log,$(5)/$$$$corner.log,parasitics) || exit 1; \
+	done
+endef
+
+$(eval $(call compare_parasitics,parasitics-compare,$(PARASITICS_DATABASE),$(PARASITICS_SPEF),$(PARASITICS_REFERENCE),$(PARASITICS_DIR)))
+$(eval $(call compare_parasitics,eco-parasitics-compare,$(ECO_PARASITICS_DATABASE),$(ECO_PARASITICS_SPEF),$(ECO_PARASITICS_REFERENCE),$(ECO_PARASITICS_DIR)))
