@@ -13,7 +13,7 @@ ECO_OWN_CHECKS ?= eco-count eco-check-macros eco-check-floorplan eco-pins-check 
 logged = mkdir -p $(ECO_CHECK_LOGS); $(1) > $(ECO_CHECK_LOGS)/$(2) 2>&1; status=$$?; cat $(ECO_CHECK_LOGS)/$(2); exit $$status
 
 .PHONY: eco-count eco-check-macros eco-check-floorplan eco-pins-check eco-scan-sim eco-xcheck eco-measure \
-    eco-own-checks
+    eco-own-checks eco-clock-report
 
 # Count the instances that the ECO adds, moves, removes and resizes
 eco-count: $(ECO_BASE_DEF) $(ECO_CHECK_DEF) $(SRAM_LEFS)
@@ -43,6 +43,11 @@ eco-xcheck: $(ECO_CHECK_NETLIST)
 eco-measure: $(ECO_CHECK_DATABASE)
 	$(MAKE) --no-print-directory measure CHECK_DATABASE=$(ECO_CHECK_DATABASE) MEASURE_CLOCK_TREE=1 \
 	    CHECK_LOGS=$(ECO_CHECK_LOGS)
+
+# Clock tree report of the ECO layout at each corner
+eco-clock-report: $(ECO_CHECK_DATABASE)
+	$(MAKE) --no-print-directory clock-report CHECK_DATABASE=$(ECO_CHECK_DATABASE) CHECK_LOGS=$(ECO_CHECK_LOGS) \
+	    CLOCK_REPORT_DIR=$(ECO_DIR)/clock_report
 
 # Every check of the ECO revision, each whatever the others gave
 eco-own-checks:

@@ -331,6 +331,58 @@ foreach clock $clocks {
     puts [format "clock_report: %s %d to %d cells from the pin to a register" $clock $depth_low $depth_high]
 }
 
+# Select leaves at the ECO room
+# The clock tree step builds these leaves with spare drive for the ECO's new flops, which the report counts
+# by name. Capacitance is in pF, slew is the worst at the leaf's clock pins in ns.
+lassign $eco_room_box room_x0 room_y0 room_x1 room_y1
+set room_x [expr {($room_x0 + $room_x1) / 2.0}]
+set room_y [expr {($room_y0 + $room_y1) / 2.0}]
+set new_flop_patterns {u_limiter.sel_generate_q* u_limiter.sel_propagate_q*}
+lappend report "" "" "Select leaves at the ECO room" "============================" ""
+lappend report [format "Leaves that clock %s from within %.0f um of the room's centre (%.0f, %.0f)" \
+    $eco_stage_pattern $eco_leaf_reach $room_x $room_y] ""
+lappend report "  leaf net                          master                      x       y  sinks  new   pin cap  wire cap   slew"
+set room_leaves 0
+foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} continue
+    set driver ""
+    set stage_sinks 0
+    set new_flops 0
+    set sink_count 0
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+            continue
+        }
+        if {![[$inst getMaster] isSequential]} continue
+        incr sink_count
+        if {[string match $eco_stage_pattern [$inst getName]]} { incr stage_sinks }
+        foreach pattern $new_flop_patterns {
+            if {[string match $pattern [$inst getName]]} { incr new_flops }
+        }
+        set pin [sta::find_pin "[timing_name $inst]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL" || $pin eq ""} { fail "no pin [timing_name $inst] in the timing graph" }
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    if {$driver eq "" || !$stage_sinks} continue
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    if {abs($x - $room_x) + abs($y - $room_y) > $eco_leaf_reach} continue
+    with_output_to_variable net_text { report_net -digits 5 [$net getName] }
+    if {![regexp {Pin capacitance: [0-9.]+-([0-9.]+)} $net_text -> pin_cap] ||
+        ![regexp {Wire capacitance: ([0-9.]+)} $net_text -> wire_cap]} {
+        fail "no capacitance reported for [$net getName]"
+    }
+    lappend report [format "  %-33s %-26s %6.1f  %6.1f  %5d  %3d  %8.4f  %8.4f  %.3f" [$net getName] \
+        [[$driver getMaster] getName] $x $y $sink_count $new_flops $pin_cap $wire_cap $slew]
+    incr room_leaves
+}
+if {!$room_leaves} { fail "no select leaf within $eco_leaf_reach um of the ECO room" }
+puts "clock_report: $room_leaves select leaves at the ECO room"
+
 # Write the report
 file mkdir [file dirname $report_file]
 set stream [open $report_file w]
