@@ -271,7 +271,8 @@ def limiter_gain(case):
 
 
 def limiter_extremes(case):
-    """Directed leak case, saturation, gain 0, full table, k and s at their ends."""
+    """Directed leak case, saturation, gain 0, full table, k and s at their ends, and a window
+    shift of 1 under small kicks."""
     r = case.random
     big = [[r.choice([32767, -32768, 20000, -20000]) for _ in range(32)] for _ in range(2)]
     classes = {1: (0xFFFF, 0), 2: (0xFFFF, 1), 3: (0x8000, 0)}
@@ -295,6 +296,9 @@ def limiter_extremes(case):
     for _ in range(4):
         case.turn([(100, 300, sparse), (600, 1400, sparse), (2200, 800, sparse),
                    (3200, 364, sparse)], kick_mode=16)
+    # turn 7 with kicks of -1 and 0
+    case.turn([(100, 300, sparse), (600, 1400, sparse), (2200, 800, sparse),
+               (3200, 364, sparse)], kick_mode=15)
     case.run(60, tag=0, marker=True, kick_mode=16)
     slot = case.writes(case.at(0, 100), case.settings_writes(big, classes))
     slot = case.writes(slot, case.settings_writes(limiter=(0, 0)))
@@ -313,6 +317,16 @@ def limiter_extremes(case):
         slot = case.read(slot, m.LIMITER)
         slot = case.write(slot, m.COMMIT, 1)
     case.read(case.at(6, 1000), m.TAG_MISMATCH_COUNT)
+
+    # Turn 7 runs at k = 1 and s = 1 with kicks and noise of a few units, so the index reads bits 1
+    # to 5 of the sum. Neighbouring entries alternate between gains of 0 and 2, so a sum off by 2
+    # changes the kick of every gated slot with noise, in the ECO revision too.
+    small = {1: (0x20, 0), 2: (0x20, 1), 3: (0x20, 0)}
+    alternate = [0xFFFF if j % 2 else 0 for j in range(32)]
+    slot = case.writes(case.at(6, 1200), case.settings_writes(
+        case.coefficients(), small, alternate, (1, 1)))
+    slot = case.read(slot, m.LIMITER)
+    case.write(slot, m.COMMIT, 1)
 
 
 def delay_change(case):
