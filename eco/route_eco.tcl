@@ -698,11 +698,12 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion_repair
 
 # Size and buffer the loop's cells on the late paths
 # Cells on paths into either loop stage with less than the margin may take another size, swap pins or get a
-# buffer, and every other cell stays. The margin is kept low, because each buffer counts against the ECO's
-# limit: 0.2 ns took 202 buffers, 0.1 ns takes about 130. A resized cell that no longer fits between its
-# held neighbours moves to the nearest free site.
+# buffer, and every other cell stays. Each buffer counts against the ECO's limit, so the margin is the
+# least that leaves both stages above the plan's 0.3 ns at global routing: 0.2 ns left 0.28 ns with 84
+# buffers, 0.25 ns leaves about 0.4 ns with 121. A resized cell that no longer fits between its held
+# neighbours moves to the nearest free site.
 estimate_parasitics -global_routing
-set loop_margin 0.1
+set loop_margin 0.25
 set loop_ends [get_cells {u_limiter.sel_q[*]* u_limiter.sel_generate_q[*]* u_limiter.sel_propagate_q[*]* u_limiter.power_q[*]* u_limiter.leak_q[*]*
     u_limiter.sum_q[*]* u_limiter.carry_q[*]* u_limiter.drive_kick[*]*}]
 set sizable {}
