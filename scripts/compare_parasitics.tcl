@@ -101,6 +101,10 @@ foreach label $labels {
         lassign $entry slack start end
         note [format "%s path %d slack %.3f ns from %s to %s" $label [incr rank] $slack $start $end]
     }
+    set hold_paths [find_timing_paths -path_delay min -scenes $label -group_path_count 1 -sort_by_slack]
+    if {![llength $hold_paths]} { fail "$label has no hold path" }
+    note [format "%s worst hold slack %.3f ns to %s" $label [get_property [lindex $hold_paths 0] slack] \
+        [get_full_name [get_property [lindex $hold_paths 0] endpoint]]]
 }
 close $report
 
@@ -110,7 +114,7 @@ set text [read $stream]
 close $stream
 foreach label $labels {
     set sections [list "$label parasitics " "$label holds " "$label clock nets " "$label signal nets " \
-        "$label all nets " "$label worst setup slack "]
+        "$label all nets " "$label worst setup slack " "$label worst hold slack "]
     for {set rank 1} {$rank <= $path_count} {incr rank} {
         lappend sections "$label path $rank slack "
     }
