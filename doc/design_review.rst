@@ -243,7 +243,7 @@ rows S1 to S6 from the second review, and the fixes are those that
 
 The revised limiter loop of the ECO revision was reviewed in the same way,
 by a reviewer who got only the requirements and the revised plan. Rows F6 to
-F14 are its findings.
+F14 are its findings, and F15 was found by the ECO revision's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -317,10 +317,23 @@ F14 are its findings.
      - Medium
      - The new flops go to the five select leaves within reach of the
        stage register, seven on each, which holds their launch near
-       ``sel_q``'s. Those leaves then reach 212 ps of clock slew at the
-       typical corner against 150 ps, and the frozen tree may gain no
-       buffer.
-     - The ECO revision's sign-off (clocks). Open.
+       ``sel_q``'s. On clkbuf_4 those leaves reached 212 ps of clock slew
+       at the typical corner against 150 ps (E8), so the base's clock tree
+       step now builds the select leaves at the room with clkbuf_8, found
+       by query (*Cocoa-EXC physical plan*, Headroom for the ECO). With the
+       ECO's flops on, they read 127 ps at sign-off.
+     - The ECO revision's sign-off (clocks); the leaf table of ``make
+       eco-clock-report``. Runs E10 and E11.
+   * - F15
+     - Found by the ECO revision's sign-off (E8): the base's scan enable
+       nets are repaired to the 0.75 ns limit, so the ECO's enable buffer
+       took one net to 0.766 ns, and the ECO's repair did not see it
+       because ``scan_en`` is held by case analysis.
+     - Medium
+     - The ECO feeds each enable buffer from the net whose driver lies
+       nearest, among the nets with 0.15 ns of slew to spare, timed with
+       the case lifted, and its repair times the enable nets the same way.
+     - The ECO revision's sign-off (electrical), run E11 on.
    * - F13
      - The new flops' scan stitching, chain lengths and shift hold were not
        planned.

@@ -138,9 +138,11 @@ its own loop nothing (1.70 and 1.73 ns). In it the ECO's cells land within
 11 um of their aims, stage A's cone is built two gates deep, the new flops
 take the five select leaves within reach, and the loop's cells under 0.1 ns
 are sized and buffered. Both stages then keep 0.26 and 0.18 ns at global
-routing and meet setup at sign-off, within 256 instances (E7). The 0.3 ns
-margin and the clock slew of those five leaves stay open (review rows F4,
-F6 and F12).
+routing and meet setup at sign-off, within 256 instances (E7). The base
+also builds the select leaves at the room with drive for the new flops,
+and the ECO feeds their scan enables from nets with slew to spare
+(*Headroom for the ECO* under *Clocks*). On that base the stages keep 0.19 and 0.15 ns at global routing
+(E12), and the 0.3 ns margin stays open (review rows F4 and F6).
 
 The kick takes four clocks from the north input register to the south output
 register at zero delay, one under the specification's limit of five. The
@@ -546,11 +548,80 @@ structure from the pin with a root at x 5 um, the trunk through x 805 and x
 with 0.32, 0.16 and 0.11 ns of spread. *Integration notes* gives these
 figures for both revisions.
 
-The ECO revision keeps this tree. In run E8 its 32 new flops hang on the
-five leaves of the limiter's select clock gate near the stage register,
-which raises its spread to 0.34 ns at the slow corner and the clock slew at
-those leaves to 212 ps at tt, against the limit of 150 ps (open). The mean
-of its port registers moves by less than 10 ps.
+Headroom for the ECO
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision keeps the tree and hangs its 32 new flops on leaves of the
+limiter's select clock gate, the gate of ``sel_q``. The leaves that can take
+them are those that clock the stage register from within 150 um of the
+room's centre (730, 508 um). The base has five, so each takes at most seven
+new flops. A new flop adds 1.9 fF of clock pin and, at 20 to 140 um from the
+leaf driver, 2 to 10 fF of wire. The clock slew limit is 150 ps at
+tt_025C_1v80, and the aim is 135 ps, which leaves room for the 5 to 8% by
+which the project's extraction and sign-off's differ.
+
+On clkbuf_4, as the tree builder first sized them, the five leaves reached
+144 to 212 ps at tt with the ECO's flops on (E8). The clock tree step
+therefore finds these leaves by that query and builds them with clkbuf_8.
+clkbuf_16 held the slew under 90 ps, but clocked the stage register about
+0.2 ns earlier at ss, which moved that much slack from stage A to stage B
+and took 410 loop buffers to win back (E10). With clkbuf_8, from the clock
+report of the R11 and E12 layouts (project's extraction, nominal rules at
+tt and max rules at ss):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf driver at (x, y) um
+     - Base sinks
+     - ECO flops
+     - Pin and wire capacitance with the ECO
+     - Slew at tt, base and with the ECO
+     - Slew at ss with the ECO
+   * - (759, 464)
+     - 2
+     - 7
+     - 17 and 30 fF
+     - 38 and 93 ps
+     - 154 ps
+   * - (687, 434)
+     - 2
+     - 4
+     - 11 and 39 fF
+     - 36 and 99 ps
+     - 165 ps
+   * - (704, 469)
+     - 6
+     - 7
+     - 24 and 36 fF
+     - 66 and 115 ps
+     - 188 ps
+   * - (742, 526)
+     - 5
+     - 7
+     - 22 and 48 fF
+     - 68 and 130 ps
+     - 215 ps
+   * - (768, 559)
+     - 3
+     - 7
+     - 19 and 45 fF
+     - 47 and 111 ps
+     - 184 ps
+
+Sign-off reads 127 ps at the worst new flop (E12). The leaves' slew at ss
+is held only by the design's 0.75 ns transition limit. The tree's skew and
+the base's hold and setup stay closed (R11), and the ECO's new flops clock
+within 0.1 ns of ``sel_q``.
+
+Each group of eight new flops takes its scan enable from a buffer of its
+own. The base's enable tree is repaired to the 0.75 ns limit, and the nets
+at the room reach 0.37 to 0.59 ns at ss, so a buffer input and a long wire
+can take a net over (0.766 ns in E8). The ECO stage therefore feeds each
+buffer from the enable net whose driver lies nearest the group, among the
+nets with 0.15 ns to spare when timed with the case analysis on
+``scan_en`` lifted, and its repair times the enable nets in the same way.
+No margin on the base's enable tree is needed for that.
 
 Scan and clock gating
 ---------------------

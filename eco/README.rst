@@ -106,12 +106,15 @@ takes the fill out and holds every placed cell, then:
    their neighbours, and lets the detailed placer put them on free sites
    while every other cell stays;
 #. hangs the new flops on the select gate's leaves whose drivers lie within
-   220 um, shared evenly, drives their scan enables from four buffers of
-   their own and puts them in bit order into the chain link of the nearest
-   select register;
+   220 um, shared evenly (the base builds these leaves with clkbuf_8 for
+   them), drives their scan enables from four buffers of their own, each
+   fed from the enable net whose driver lies nearest among the nets with
+   0.15 ns of slew to spare, and puts the flops in bit order into the
+   chain link of the nearest select register;
 #. routes the touched nets globally, repairs only them and the new flops'
-   scan enable nets, sizes and buffers the loop's cells under 0.1 ns, and
-   reports both stages;
+   scan enable nets, with the case analysis on ``scan_en`` lifted so that
+   the enable nets' slew is seen, sizes and buffers the loop's cells under
+   0.25 ns, and reports both stages;
 #. routes on the tracks, mends antennas where the routed check finds them,
    fills and writes the database, DEF and netlists.
 
@@ -121,11 +124,11 @@ With ``ECO_STOP=groute`` it stops after the stage report and writes
 Results
 -------
 
-*Runs* (Re-planning the ECO's loop) records every attempt. On the base of
-R9, which keeps room at the stage register, the committed stage (run E7)
-routes in 33 s with no router violation and adds 256 instances, moves none
-and removes 131. The loop stages keep 0.26 and 0.18 ns at global routing
-at ss_100C_1v60, and the sign-off's extraction gives the layout 0.27 ns of
-setup slack. The five select leaves that clock the 32 new flops reach
-212 ps of clock slew at the typical corner against 150 ps, and the loop's
-margin stays under the plan's 0.3 ns; both stand in ``signoff/pending``.
+*Runs* (Re-planning the ECO's loop, and Headroom for the ECO in the base)
+records every attempt. On the base of R11, whose select leaves at the
+room are clkbuf_8, the committed stage (run E13) routes with no router
+violation and adds 352 instances, moves none and removes 87. The loop
+stages keep 0.40 and 0.42 ns at global routing at ss_100C_1v60, and the
+ECO revision gives SIGNOFF PASS with 0.42 ns of setup slack, 127 ps of
+clock-pin slew at the worst new flop at tt_025C_1v80 and no net over the
+slew limit.
