@@ -226,10 +226,10 @@ rows S1 to S6 from the second review, and the fixes are those that
      - The addition is split across the stage register (*Cocoa-EXC
        physical plan*, Limiter loop in the ECO revision): half sums and
        pair terms in stage A, a parallel prefix in stage B. With room in
-       the base (F5) both stages meet setup, but keep 0.26 and 0.18 ns at
-       global routing against the plan's 0.3 ns.
-     - ECO runs E1 and E3 to E7; the ECO revision's sign-off. Setup met,
-       margin open.
+       the base (F5) both stages meet setup, and with the loop's cells
+       sized and buffered under 0.25 ns they keep 0.40 and 0.42 ns at
+       global routing, above the plan's 0.3 ns (E13).
+     - ECO runs E1, E3 to E7, E12 and E13; the ECO revision's sign-off.
    * - F5
      - The routed base has no free sites beside the stage register, so the
        ECO's cells land up to 85 um from their aims and every cell moved to
@@ -261,9 +261,9 @@ F14 are its findings, and F15 was found by the ECO revision's sign-off.
      - High
      - Room in the base, a stage A cone two gates deep, new flops on the
        near leaves and a repair of the loop's cells close setup at sign-off
-       (0.19 to 0.27 ns) within 256 instances. The 0.3 ns at global routing stays
-       open.
-     - ECO run E7 and the ECO revision's sign-off. Margin open.
+       (0.42 ns) within 352 instances, and leave both stages above 0.3 ns
+       at global routing.
+     - ECO runs E7 and E13 and the ECO revision's sign-off.
    * - F7
      - The 18-bit sum drops the carry out of bit 17, so a sum beyond
        +-131,071 would wrap and the saturated kick would change sign.

@@ -141,8 +141,10 @@ are sized and buffered. Both stages then keep 0.26 and 0.18 ns at global
 routing and meet setup at sign-off, within 256 instances (E7). The base
 also builds the select leaves at the room with drive for the new flops,
 and the ECO feeds their scan enables from nets with slew to spare
-(*Headroom for the ECO* under *Clocks*). On that base the stages keep 0.19 and 0.15 ns at global routing
-(E12), and the 0.3 ns margin stays open (review rows F4 and F6).
+(*Headroom for the ECO* under *Clocks*). On that base the stages keep 0.19
+and 0.15 ns at global routing with the loop sized under 0.1 ns (E11).
+Sizing and buffering the loop's cells under 0.25 ns leaves 0.40 and
+0.42 ns within 352 instances (E13), above the 0.3 ns guard.
 
 The kick takes four clocks from the north input register to the south output
 register at zero delay, one under the specification's limit of five. The
@@ -398,19 +400,18 @@ Clocks
 ``bunch_clk`` enters at the middle of the west edge, and the tree builder
 builds its whole tree from that pin. No buffer is placed by hand. The root
 buffer stands beside the pin, and two more buffers carry the clock east
-along the middle of the strip, to x 1,044 um and x 1,916 um, where the tree
+along the middle of the strip, to x 805 um and x 1,693 um, where the tree
 first branches. The branches spread from there over the whole strip, west to
 the fabric end and east through the channel to the SRAMs, with their last
-buffers at x 5,054 um. Every register hangs 12 to 15 cells from the pin,
+buffers at x 5,031 um. Every register hangs 12 to 14 cells from the pin,
 with at most one clock gate on the way, and its leaf driver stands within a
 few micrometres of it. The SRAMs' clock pins are sinks of the same tree.
-``hclk`` has a small tree of its own at the fabric end, with its root at x
-47 um, seven branches and three cells from the pin to every register. The
-two clocks are asynchronous, and only the register bridge crosses between
-them.
+``hclk`` has a small tree of its own at the fabric end, with three cells
+from the pin to every register. The two clocks are asynchronous, and only
+the register bridge crosses between them.
 
-The figures below are from run R8 (commit e05bf13), as the clock report
-gives them for each corner (``make clock-report``, which writes
+The figures below are from run R12, as the clock report gives them for
+each corner (``make clock-report``, which writes
 ``build/clock_report/CORNER.rpt``). A latency is taken midway between the
 early and the late arrival under the 5% derates, with the port's driving
 cell, as the port budgets take it, and x counts from the west core edge.
@@ -420,8 +421,7 @@ Insertion along the tree
 
 The insertion delay of ``bunch_clk`` is the sum of four parts: from the pin
 to the root buffer's output, along the trunk to its last buffer, through
-the nine to twelve branch levels to the leaf driver, and the leaf wire to
-the register.
+the branch levels to the leaf driver, and the leaf wire to the register.
 
 .. list-table::
    :header-rows: 1
@@ -431,33 +431,33 @@ the register.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - Pin to the root buffer's output, x 5 um
-     - 0.63 ns
-     - 0.35 ns
-     - 0.24 ns
-   * - Trunk, two buffers to x 1,916 um
-     - 1.04 ns
-     - 0.58 ns
-     - 0.39 ns
+     - 0.55 ns
+     - 0.31 ns
+     - 0.21 ns
+   * - Trunk, two buffers to x 1,693 um
+     - 0.96 ns
+     - 0.52 ns
+     - 0.34 ns
    * - Branches to the leaf driver's output
-     - 3.52 ns
-     - 1.92 ns
-     - 1.27 ns
+     - 3.48 ns
+     - 1.89 ns
+     - 1.25 ns
    * - Leaf wire to the register
      - 0.00 ns
      - 0.00 ns
      - 0.00 ns
    * - Insertion delay, mean over 6,217 registers
-     - 5.20 ns
-     - 2.85 ns
-     - 1.89 ns
+     - 4.99 ns
+     - 2.72 ns
+     - 1.80 ns
    * - Spread over every register, latest minus earliest
-     - 0.24 ns
-     - 0.13 ns
-     - 0.10 ns
+     - 0.34 ns
+     - 0.17 ns
+     - 0.11 ns
 
 The branches take two thirds of the insertion. Because the tree is balanced
 from the pin, the insertion is flat along the strip, although the trunk
-ends 1.9 mm east of the pin. The means of 500 um bins lie within 0.06 ns of
+ends 1.7 mm east of the pin. The means of 500 um bins lie within 0.03 ns of
 each other at the slow corner.
 
 .. list-table::
@@ -469,45 +469,45 @@ each other at the slow corner.
      - tt_025C_1v80, mean
      - ff_n40C_1v95, mean
    * - 0 to 500
-     - 163
-     - 5.06, 5.18, 5.28 ns
-     - 2.83 ns
-     - 1.88 ns
+     - 158
+     - 4.91, 4.99, 5.14 ns
+     - 2.72 ns
+     - 1.80 ns
    * - 500 to 1,000
-     - 2,586
-     - 5.07, 5.20, 5.30 ns
-     - 2.85 ns
-     - 1.89 ns
+     - 2,585
+     - 4.84, 4.99, 5.15 ns
+     - 2.72 ns
+     - 1.80 ns
    * - 1,000 to 1,500
-     - 2,569
-     - 5.06, 5.20, 5.30 ns
-     - 2.85 ns
-     - 1.90 ns
+     - 2,555
+     - 4.82, 4.99, 5.16 ns
+     - 2.72 ns
+     - 1.80 ns
    * - 1,500 to 2,000
-     - 510
-     - 5.12, 5.22, 5.30 ns
-     - 2.86 ns
-     - 1.90 ns
+     - 531
+     - 4.86, 4.98, 5.09 ns
+     - 2.74 ns
+     - 1.82 ns
    * - 2,000 to 2,500
-     - 43
-     - 5.15, 5.16, 5.18 ns
-     - 2.85 ns
-     - 1.89 ns
+     - 46
+     - 4.94, 4.97, 4.99 ns
+     - 2.72 ns
+     - 1.81 ns
    * - 2,500 to 3,000
-     - 29
-     - 5.10, 5.17, 5.21 ns
-     - 2.86 ns
-     - 1.90 ns
+     - 26
+     - 4.95, 4.99, 5.07 ns
+     - 2.73 ns
+     - 1.81 ns
    * - 3,000 to 3,500
-     - 317
-     - 5.09, 5.17, 5.25 ns
-     - 2.85 ns
-     - 1.90 ns
+     - 316
+     - 4.88, 4.99, 5.06 ns
+     - 2.74 ns
+     - 1.82 ns
    * - SRAM clock pins, in the macro rows
      - 16 pins
-     - 5.16, 5.30, 5.43 ns
-     - 2.92 ns
-     - 1.94 ns
+     - 4.90, 5.03, 5.20 ns
+     - 2.77 ns
+     - 1.84 ns
 
 No register lies east of x 3,500 um, where only the SRAMs are clocked.
 
@@ -524,29 +524,24 @@ Both clocks
      - 6,217
      - 104
    * - Cells from the pin to a register
-     - 12 to 15
+     - 12 to 14
      - 3
    * - Mean insertion delay at ss, tt and ff
-     - 5.20, 2.85 and 1.89 ns
-     - 1.18, 0.64 and 0.43 ns
+     - 4.99, 2.72 and 1.80 ns
+     - 1.10, 0.59 and 0.40 ns
    * - Spread over every register at ss, tt and ff
-     - 0.24, 0.13 and 0.10 ns
-     - 0.08, 0.02 and 0.01 ns
+     - 0.34, 0.17 and 0.11 ns
+     - 0.02, 0.02 and 0.02 ns
    * - Port registers, farthest from the mean at ss, tt and ff
-     - 0.09, 0.04 and 0.03 ns (limit 0.5 ns)
-     - 0.06, 0.02 and 0.01 ns (limit 0.6 ns)
+     - 0.11, 0.05 and 0.03 ns (limit 0.5 ns)
+     - 0.01, 0.02 and 0.02 ns (limit 0.6 ns)
 
 The port registers are the 46 north input and 29 south output registers on
 ``bunch_clk``, and the 82 registers on ``hclk`` that the AHB-Lite inputs
 reach or that drive its outputs. The report measures no slew, which the
-sign-off run judges.
-
-The release build R9 keeps room for the limiter ECO at the stage register,
-which moves the cells around it, and the tree builder then builds the same
-structure from the pin with a root at x 5 um, the trunk through x 805 and x
-1,693 um, and a mean insertion of 5.10, 2.78 and 1.84 ns at ss, tt and ff,
-with 0.32, 0.16 and 0.11 ns of spread. *Integration notes* gives these
-figures for both revisions.
+sign-off run judges. Earlier builds gave a similar tree: run R8, before the
+room at the stage register, had its trunk at x 1,044 and x 1,916 um and a
+mean insertion of 5.20 ns at ss with 0.24 ns of spread.
 
 Headroom for the ECO
 ~~~~~~~~~~~~~~~~~~~~
@@ -566,7 +561,7 @@ therefore finds these leaves by that query and builds them with clkbuf_8.
 clkbuf_16 held the slew under 90 ps, but clocked the stage register about
 0.2 ns earlier at ss, which moved that much slack from stage A to stage B
 and took 410 loop buffers to win back (E10). With clkbuf_8, from the clock
-report of the R11 and E12 layouts (project's extraction, nominal rules at
+report of the R11 and E13 layouts (project's extraction, nominal rules at
 tt and max rules at ss):
 
 .. list-table::
@@ -587,36 +582,36 @@ tt and max rules at ss):
    * - (687, 434)
      - 2
      - 4
-     - 11 and 39 fF
-     - 36 and 99 ps
-     - 165 ps
+     - 11 and 37 fF
+     - 36 and 96 ps
+     - 162 ps
    * - (704, 469)
      - 6
      - 7
-     - 24 and 36 fF
-     - 66 and 115 ps
-     - 188 ps
+     - 24 and 37 fF
+     - 66 and 116 ps
+     - 190 ps
    * - (742, 526)
      - 5
      - 7
      - 22 and 48 fF
-     - 68 and 130 ps
-     - 215 ps
+     - 68 and 131 ps
+     - 217 ps
    * - (768, 559)
      - 3
      - 7
-     - 19 and 45 fF
-     - 47 and 111 ps
-     - 184 ps
+     - 19 and 35 fF
+     - 47 and 104 ps
+     - 172 ps
 
-Sign-off reads 127 ps at the worst new flop (E12). The leaves' slew at ss
+Sign-off reads 127 ps at the worst new flop (E13). The leaves' slew at ss
 is held only by the design's 0.75 ns transition limit. The tree's skew and
 the base's hold and setup stay closed (R11), and the ECO's new flops clock
 within 0.1 ns of ``sel_q``.
 
 Each group of eight new flops takes its scan enable from a buffer of its
 own. The base's enable tree is repaired to the 0.75 ns limit, and the nets
-at the room reach 0.37 to 0.59 ns at ss, so a buffer input and a long wire
+at the room reached 0.37 to 0.59 ns at ss on R10's layout, so a buffer input and a long wire
 can take a net over (0.766 ns in E8). The ECO stage therefore feeds each
 buffer from the enable net whose driver lies nearest the group, among the
 nets with 0.15 ns to spare when timed with the case analysis on

@@ -122,3 +122,66 @@ was finished):
 0.25 ns is the least margin of these that leaves both stages above the
 plan's 0.3 ns, with 48 instances to spare, and the ECO stage now uses it
 (commit 8c1c601). The ``eco_loop_margin`` row was removed with it.
+
+E13: the ECO revision on R11
+----------------------------
+
+``make eco-signoff`` on R11's layout with the ECO stage of 8c1c601 gave
+SIGNOFF PASS on ``cocoa_exc_eco`` (31 passed). Every own check passed, and
+both proof steps were decided (the patched RTL against the ECO's
+synthesis, and that against the final netlist).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E8
+     - E13
+   * - Verdict
+     - SIGNOFF FAIL (electrical; clocks open)
+     - SIGNOFF PASS
+   * - Setup slack at ss_100C_1v60
+     - 0.26 ns
+     - 0.42 ns
+   * - Hold slack
+     - 0.074 ns
+     - 0.090 ns
+   * - Clock-pin slew at tt_025C_1v80, worst register
+     - 212 ps
+     - 127 ps
+   * - Loop stages A and B at global routing
+     - 0.26 and 0.18 ns
+     - 0.40 and 0.42 ns
+   * - Instances added, moved, removed, resized
+     - 256, 0, 131, 0
+     - 352, 0, 87, 0
+   * - Power on the workload
+     - 90.7 mW
+     - 90.9 mW
+
+The mutants check still names survivor 93 in both revisions, which the
+bench notes argue no functional run can reach; the leaky-sum mutant that
+survived in E8 is now caught by ``limiter_extremes``.
+
+R12 and E14: both revisions from a clean checkout
+-------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at 55ec06a in a clean checkout
+built both revisions and judged them in 64 minutes on eight threads. The
+layouts are those of R11 and E13, byte for byte in the DEF. The record in
+``runs/signoff.csv`` comes from this run.
+
+::
+
+    SIGNOFF PASS cocoa_exc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    signoff: own checks check-floorplan scan-sim xcheck measure pins-check, status 0
+    SIGNOFF PASS cocoa_exc_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    count_eco: PASS, 352 instances added and moved, limit 400
+    eco-own-checks: eco-count eco-check-macros eco-check-floorplan eco-pins-check eco-scan-sim eco-xcheck eco-measure, status 0
+
+Both proof steps were decided equivalent: the patched RTL against the ECO's
+synthesis, and that against the final netlist (``make eco-equiv-synth``,
+``make eco-equiv-final``).
+
+The lock check is not applicable in a checkout that has no locked limits
+beside it; in the working checkout it passed (E13).

@@ -239,7 +239,78 @@ area the standard-cell area without macros.
      - 0
      - 256 added, 0 moved, 131 removed
      - 557,476
+   * - E10 ECO on a base with clkbuf_16 select leaves at the room, ECO stage only
+     - before 3c0f738
+     - GDS of the ECO; 410 loop buffers, past the limit
+     - 0.13 at global routing
+     - 0.00
+     - not timed
+     - 0
+     - not checked
+     - over 400 added
+     - not kept
+   * - E11 ECO on a base with clkbuf_8 select leaves, enable sources with slew to spare, partial sign-off
+     - 8a44710
+     - GDS of the ECO, sign-off clocks and electrical PASS (127 ps at tt)
+     - 0.15 at global routing
+     - 0.00
+     - not timed
+     - 0
+     - not checked
+     - 270 added, 0 moved, 87 removed
+     - not kept
+   * - R11 base with clkbuf_8 select leaves, make signoff from a clean checkout (ECO part stopped)
+     - 8a44710
+     - GDS, sign-off PASS (29 passed, record within 2% of R9), own checks PASS
+     - 1.82
+     - 0.00
+     - 0.09
+     - 0
+     - 0
+     - 39,245
+     - 557,950
+   * - E12 loop margins 0.2, 0.25 and 0.3 ns on R11, ECO stage only
+     - 8a44710 with the margin changed
+     - global routing (0.2 ns), GDS (0.25 and 0.3 ns)
+     - 0.28 to 0.41 at global routing
+     - 0.00
+     - not timed
+     - 0
+     - not checked
+     - 352 added (0.25 ns), 376 (0.3 ns)
+     - not kept
+   * - E13 ECO revision on R11 with the loop margin at 0.25 ns, make eco-signoff
+     - 8c1c601
+     - GDS of the ECO, sign-off PASS (31 passed), own checks and both proofs PASS
+     - 0.42
+     - 0.00
+     - 0.09
+     - 0
+     - 0
+     - 352 added, 0 moved, 87 removed
+     - 560,988
+   * - R12 base, make signoff with --record from a clean checkout
+     - 55ec06a
+     - GDS, sign-off PASS (28 passed), own checks PASS
+     - 1.82
+     - 0.00
+     - 0.09
+     - 0
+     - 0
+     - 39,245
+     - 557,950
+   * - E14 ECO revision on R12, the same make signoff
+     - 55ec06a
+     - GDS of the ECO, sign-off PASS (29 passed), own checks and both proofs PASS
+     - 0.42
+     - 0.00
+     - 0.09
+     - 0
+     - 0
+     - 352 added, 0 moved, 87 removed
+     - 560,988
+
 Records: *Trial netlist* (T1 to T3), *First routed pass* (R1 layout), *First whole sign-off* (R1 and R2),
 *Closing the layout misses* (R3 and R4), *ECO on the routed base* (E1 and E2), *Sign-off from a clean
-checkout* (R5 to R7) and *Re-planning the ECO's loop* (E3 to E8). R8 to R10, E8 and E9 are summed up in
-*Release notes*.
+checkout* (R5 to R7), *Re-planning the ECO's loop* (E3 to E8) and *Headroom for the ECO in the base*
+(E10 to E15, R11 to R13). R8 to R10, E8 and E9 are summed up in *Release notes*.
