@@ -85,20 +85,87 @@ carry their antenna figures.
 
 Each Liberty file comes from a session that has only its own corner loaded,
 so the fast view carries the fast corner's clock-to-output. For
-``drive_kick[0]`` it is 6.10 ns at ss_100C_1v60, 3.26 ns at tt_025C_1v80
-and 2.13 ns at ff_n40C_1v95 on the base revision of run R9, and 6.11, 3.26
-and 2.13 ns on its ECO revision (run E8). The view is timed with its corner's
+``drive_kick[0]`` it is 6.02 ns at ss_100C_1v60, 3.22 ns at tt_025C_1v80
+and 2.10 ns at ff_n40C_1v95 on the base revision of run R12, and 6.03, 3.23
+and 2.11 ns on its ECO revision (run E14). The view is timed with its corner's
 extracted parasitics and the functional constraints, with ``test_mode`` and
 ``scan_en`` at 0, and without the constraints' port driving cell, which
 would otherwise be counted into every arc. Its clock insertion delay is
 therefore that of an ideal edge at the pin (see *Clocks and port timing*).
 
 The SPEF files come from the project's own extraction of the final layout
-with the kit's rules files for each corner, and the kit's resistance per via
-cut. They do not depend on a sign-off run. Note that sign-off extracts the
-layout again with its own extractor, whose net capacitance read about 20%
-below these files on the base layout before run R8, so flat timing with
-these files is slower than the sign-off report.
+with the kit's rules file for each corner (max at ss_100C_1v60, nominal at
+tt_025C_1v80, min at ff_n40C_1v95) and the kit's resistance per via cut.
+They do not depend on a sign-off run. Sign-off extracts the same layout
+again with its own extractor, from the same rules files and cut
+resistances, and times with that result. The project's files carry more
+capacitance, as ``make parasitics-compare`` and ``make
+eco-parasitics-compare`` show on the final layouts of runs R12 and E14
+(measured on those of R11 and E13, which have the same DEF byte for byte).
+Capacitance is summed over every signal and clock net, and the slack is the
+worst in functional mode at the corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision and corner
+     - Hand-off, sign-off capacitance
+     - Ratio
+     - Setup slack, hand-off and sign-off parasitics
+     - Hold slack, hand-off and sign-off parasitics
+   * - Base, ss_100C_1v60
+     - 566.0, 523.6 pF
+     - 1.081
+     - 1.651, 1.824 ns
+     - 0.287, 0.252 ns
+   * - Base, tt_025C_1v80
+     - 503.2, 477.7 pF
+     - 1.053
+     - 4.533, 4.478 ns
+     - 0.169, 0.149 ns
+   * - Base, ff_n40C_1v95
+     - 446.3, 427.5 pF
+     - 1.044
+     - 4.850, 4.812 ns
+     - 0.089, 0.090 ns
+   * - ECO, ss_100C_1v60
+     - 574.7, 532.0 pF
+     - 1.080
+     - 0.232, 0.419 ns
+     - 0.287, 0.252 ns
+   * - ECO, tt_025C_1v80
+     - 510.8, 485.0 pF
+     - 1.053
+     - 4.533, 4.478 ns
+     - 0.169, 0.145 ns
+   * - ECO, ff_n40C_1v95
+     - 452.9, 433.9 pF
+     - 1.044
+     - 4.850, 4.812 ns
+     - 0.089, 0.090 ns
+
+The ratio is the same on clock and signal nets, and long single-layer
+wires agree within 7%. The excess lies on short nets with many vias, so
+the median net carries 1.19 to 1.23 times sign-off's capacitance, which is
+the "about 20%" of the earlier measurement. Trial extractions of the base
+at ss_100C_1v60 from edited copies of the kit's cell LEF (run R10's layout)
+show where it comes from. Cutting every via's landing pads down to the
+width of the wire removed 24 pF, and removing the metal inside the cells
+(their li1 and met1 obstructions), which the project's extractor takes as
+the surroundings of the wires above them, removed 19 pF. With both, the
+totals agreed within 0.1%, and the worst setup slack within 0.03 ns.
+No option of the project's extractor leaves the pads or the cells out, so
+the hand-off files cannot be brought into agreement by a setting. The two
+extractors also split the total differently between ground and coupling,
+which does not change the timing here, because the timer counts couplings
+as ground.
+
+The block's sign-off verdicts and every slack in these notes rest on
+sign-off's extraction. Time the chip with parasitics from that extractor
+and the kit's rules, so that the block's paths come out as they were
+signed off. Where your flow takes the block's SPEF as delivered, expect
+about 0.17 to 0.19 ns less setup slack at ss_100C_1v60 than sign-off gives,
+and the same hold slack at ff_n40C_1v95 within 1 ps.
 
 The SDC files stand alone. They are written out from the constraints in
 ``constraints/``, with every pattern and procedure resolved into ports,
@@ -182,10 +249,10 @@ own budget must leave room for the block's share.
    * - Supply
      - 1.80 V typical
    * - Drop inside the block, per rail
-     - At most 54 mV, and 0.85 mV on the worse rail (base, run R9)
+     - At most 54 mV, and 0.85 mV on the worse rail (base, run R12)
    * - Power, cells and macros
-     - 97.0 mW on the workload's activity, 74 mW of it for the SRAMs
-       (base, run R9)
+     - 97.3 mW on the workload's activity, 74 mW of it for the SRAMs
+       (base, run R12)
    * - Strap pitch and positions
      - In the LEF
 
@@ -216,10 +283,11 @@ reset. Each clock has a tree of its own, built from its pin
 The insertion delay below is the mean latency over every register of the
 clock, and the spread runs from the earliest register to the latest. The
 figures are from the clock report on each revision's final layout of runs
-R9 and E8, ``make clock-report``, with the port's driving
-cell (``sky130_fd_sc_hd__buf_2``) as the port budgets take it. The Liberty
-views take an ideal edge at the pin, which gives the lower insertion in the
-last rows.
+R12 and E14 (``make clock-report`` and ``make eco-clock-report``, run on
+the same layouts of R11 and E13), with the
+port's driving cell (``sky130_fd_sc_hd__buf_2``) as the port budgets take
+it. The Liberty views take an ideal edge at the pin, which gives the lower
+insertion in the last rows.
 
 .. list-table::
    :header-rows: 1
@@ -231,24 +299,24 @@ last rows.
      - ff_n40C_1v95
    * - ``bunch_clk`` insertion delay
      - Base
-     - 5.10 ns
-     - 2.78 ns
-     - 1.84 ns
+     - 4.99 ns
+     - 2.72 ns
+     - 1.80 ns
    * - ``bunch_clk`` insertion delay
      - ECO
-     - 5.11 ns
-     - 2.78 ns
-     - 1.84 ns
+     - 5.00 ns
+     - 2.73 ns
+     - 1.81 ns
    * - ``bunch_clk`` spread
      - Base
-     - 0.32 ns
-     - 0.16 ns
+     - 0.34 ns
+     - 0.17 ns
      - 0.11 ns
    * - ``bunch_clk`` spread
      - ECO
-     - 0.34 ns
-     - 0.19 ns
-     - 0.13 ns
+     - 0.35 ns
+     - 0.17 ns
+     - 0.11 ns
    * - ``hclk`` insertion delay and spread
      - Both
      - 1.10 and 0.02 ns
@@ -256,20 +324,19 @@ last rows.
      - 0.40 and 0.02 ns
    * - ``bunch_clk`` insertion in the Liberty view
      - Base, ECO
-     - 4.87, 4.88 ns
-     - 2.65, 2.65 ns
-     - 1.75, 1.75 ns
+     - 4.76, 4.77 ns
+     - 2.59, 2.60 ns
+     - 1.72, 1.72 ns
    * - ``hclk`` insertion in the Liberty view
      - Both
      - 0.86 ns
      - 0.46 ns
      - 0.31 ns
 
-The ECO's wider spread comes from its 32 new flops, which load five
-existing leaves of the limiter's select clock gate and reach 212 ps of
-clock slew at tt_025C_1v80 there, against the limit of 150 ps (open in the
-ECO revision). The mean of its port registers stays within 10 ps of the
-base.
+The ECO's 32 new flops hang on five leaves of the limiter's select clock
+gate, which the base builds with clkbuf_8 for them. Their clock-pin slew is
+127 ps at tt_025C_1v80 at sign-off (E14), within the limit of 150 ps, and
+the mean of the port registers stays within 10 ps of the base.
 
 Every north and south port is registered at its pin. The port budgets
 count from the mean clock arrival over the block's registers on the port's
@@ -279,8 +346,8 @@ reaches the block's registers. An output delay of 5.0 ns leaves the
 neighbour 5.0 ns before the next such edge, from the pin to its register.
 Align the neighbours' clocks with the block's insertion delay, from the
 Liberty of the revision and corner that you time. The port registers lie
-close to the mean, at most 0.09, 0.04 and 0.03 ns from it on ``bunch_clk``
-and 0.06, 0.02 and 0.01 ns on ``hclk`` at ss, tt and ff, in both
+close to the mean, at most 0.11, 0.05 and 0.03 ns from it on ``bunch_clk``
+and 0.01, 0.02 and 0.02 ns on ``hclk`` at ss, tt and ff, in both
 revisions. Every port is characterized with a ``sky130_fd_sc_hd__buf_2``
 driver and a load of 15 fF.
 
@@ -433,14 +500,14 @@ Sign-off
      - Project checks
      - Equivalence
    * - Base
-     - SIGNOFF PASS (R9 with --record; R10 with --release, 29 passed)
+     - SIGNOFF PASS (R12 with --record, 28 passed); SIGNOFF PASS (R13 with --release, 29 passed)
      - Every own check passed (floorplan, scan shift of all eight chains,
-       power-up, measure, pin order), run R9
+       power-up, measure, pin order), run R12
      - The sign-off command's equiv and rtl checks; the placed netlist
        proved against the RTL in CI
    * - ECO
-     - SIGNOFF FAIL (E8 with --record: electrical failed, clocks open; E9 with --release: clocks and electrical failed, 28 passed)
-     - Every own check passed (instance count 256 added and 0 moved,
-       macros, floorplan, pin order, scan shift, power-up, measure), run E8
+     - SIGNOFF PASS (E14 with --record, 29 passed); SIGNOFF PASS (E15 with --release, 30 passed)
+     - Every own check passed (instance count 352 added and 0 moved,
+       macros, floorplan, pin order, scan shift, power-up, measure), run E14
      - The sign-off command's equiv check; the patched RTL proved against
-       the ECO's synthesis, and that against the final netlist, run E8
+       the ECO's synthesis, and that against the final netlist, run E14

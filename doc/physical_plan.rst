@@ -410,8 +410,8 @@ few micrometres of it. The SRAMs' clock pins are sinks of the same tree.
 from the pin to every register. The two clocks are asynchronous, and only
 the register bridge crosses between them.
 
-The figures below are from run R12, as the clock report gives them for
-each corner (``make clock-report``, which writes
+The figures below are from run R12 (the report ran on R11's layout, the
+same DEF byte for byte), as the clock report gives them for each corner (``make clock-report``, which writes
 ``build/clock_report/CORNER.rpt``). A latency is taken midway between the
 early and the late arrival under the 5% derates, with the port's driving
 cell, as the port budgets take it, and x counts from the west core edge.

@@ -6,7 +6,8 @@ guard (runs E8 and E9): 212 ps of clock-pin slew at tt_025C_1v80 on the
 five select leaves that take the 32 new flops (limit 150 ps), 0.766 ns of
 slew on one scan enable net at ss_100C_1v60 (limit 0.75 ns), and loop
 stages 0.26 and 0.18 ns at global routing against the plan's 0.3 ns. Runs
-E10 to E13 and R11 build the base for the ECO and apply it again. Each
+E10 to E13 and R11 build the base for the ECO and apply it again, and R12
+to R13 and E14 to E15 sign both revisions off for release 1.1. Each
 ECO run is judged first at global routing with ``eco/stage_report.tcl``,
 and the clock and electrical checks are read from sign-off.
 
@@ -185,3 +186,24 @@ synthesis, and that against the final netlist (``make eco-equiv-synth``,
 
 The lock check is not applicable in a checkout that has no locked limits
 beside it; in the working checkout it passed (E13).
+
+R13 and E15: the release runs
+-----------------------------
+
+``signoff run --release`` at 96d5470, in the same checkout and on the
+layouts of R12 and E14, passed on both revisions, each within 2% of the
+record (28 and 26 minutes on eight threads). In the ECO revision the
+frozen check found no change of pins, outline or clock tree beyond the 32
+new flops that it allows; the macros are held by the project's own macro
+check (E14).
+
+::
+
+    SIGNOFF PASS cocoa_exc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  clocks       16 of 16 items passed, 313 s      (cocoa_exc_eco)
+    PASS  electrical   19 of 19 items passed, 199 s      (cocoa_exc_eco)
+    PASS  frozen       4 of 4 items passed, 322 s        (cocoa_exc_eco)
+    SIGNOFF PASS cocoa_exc_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The locked limits were compared in the working checkout at the same
+content, where the lock check passed on both revisions.

@@ -309,6 +309,26 @@ area the standard-cell area without macros.
      - 0
      - 352 added, 0 moved, 87 removed
      - 560,988
+   * - R13 signoff run --release on R12's layout
+     - 96d5470
+     - sign-off PASS (29 passed, record within 2%)
+     - 1.82
+     - 0.00
+     - 0.09
+     - 0
+     - 0
+     - 39,245
+     - 557,950
+   * - E15 signoff run --release on E14's layout
+     - 96d5470
+     - sign-off PASS (30 passed, record within 2%)
+     - 0.42
+     - 0.00
+     - 0.09
+     - 0
+     - 0
+     - 352 added, 0 moved, 87 removed
+     - 560,988
 
 Records: *Trial netlist* (T1 to T3), *First routed pass* (R1 layout), *First whole sign-off* (R1 and R2),
 *Closing the layout misses* (R3 and R4), *ECO on the routed base* (E1 and E2), *Sign-off from a clean
