@@ -228,6 +228,29 @@ same clock. The mask SRAM is read once every four slots, in a fixed clock.
 AHB accesses to it use the other clocks, so they never meet a slot read. A
 mask write takes effect from the next slot read of that byte.
 
+Each macro's port 0 takes ``bunch_clk`` through a clock gate of its own, in
+its wrapper, and port 1's clock is tied low. A gate is open only in the
+clocks that select its macro:
+
+- a history bank: every clock of the clear, the clock that reads the coming
+  slot's word from it, and the clock that writes an earlier slot's word back
+  to it;
+- the mask SRAM: every clock of the clear, its slot read once every four
+  slots, and the clocks in which an AHB access waits for its turn, the
+  access's own clock included.
+
+Each gate's enable is a register, loaded one clock ahead from the registers
+that set up the macro's select: the clear counter, the slot pipeline's stage
+before the read, the noise pipeline's write-back of the clock before, and
+the pending AHB access. It is 1 from reset, when the clear starts. In other
+clocks a macro sees no clock edge, so it draws no clock power, and its
+outputs keep the last read word, which nothing reads.
+
+In scan shift and capture (``test_mode`` at 1) every gate is open through its
+test input, so each macro sees every edge of ``bunch_clk`` with its chip
+select held inactive: it neither reads nor writes, and its contents survive
+the test. The enable registers sit on the scan chains like the others.
+
 Clocks and resets
 -----------------
 
@@ -266,3 +289,7 @@ path the first placement decided. The first routed layouts and the whole
 sign-off asked for no RTL change. From the freeze on, an RTL change of the
 base needs a reason from a report, a review or a failing test, written in
 its commit, and the ECO changes the RTL only through its patch.
+
+Release 1.2 changes the SRAM wrappers and the registers that enable their
+clocks, for power: the macros' clock pins drew 34 of the 97.3 mW that the
+release 1.1 sign-off reported on the workload. The function does not change.

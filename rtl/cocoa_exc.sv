@@ -272,6 +272,8 @@ module cocoa_exc #(
     // Class mask
     logic        read_valid;
     logic [11:0] read_slot;
+    logic        read_ahead;
+    logic [11:0] read_ahead_slot;
     logic [7:0]  group_classes;
     logic        history_clear_done;
 
@@ -281,6 +283,8 @@ module cocoa_exc #(
         .test_mode          (test_mode),
         .read_valid         (read_valid),
         .read_slot          (read_slot),
+        .read_ahead         (read_ahead),
+        .read_ahead_slot    (read_ahead_slot),
         .group_classes      (group_classes),
         .mask_req           (mask_req),
         .mask_write         (mask_write),
@@ -304,6 +308,8 @@ module cocoa_exc #(
     logic        word_keep;
     logic        write_enable;
     logic [11:0] write_slot;
+    logic        write_ahead;
+    logic [11:0] write_ahead_slot;
 
     prbs_generator u_prbs (
         .clk              (clk),
@@ -317,29 +323,33 @@ module cocoa_exc #(
     );
 
     history_store u_history (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .test_mode     (test_mode),
-        .slot_phase    (slot_phase),
-        .restart       (noise_restart),
-        .start         (noise_start),
-        .start_slot    (lookahead_slot),
-        .start_mark    (noise_mark),
-        .read_valid    (read_valid),
-        .read_slot     (read_slot),
-        .group_classes (group_classes),
-        .draw          (draw),
-        .draw_mark     (draw_mark),
-        .prbs_bit      (prbs_bit),
-        .word_valid    (word_valid),
-        .word          (word),
-        .word_slot     (word_slot),
-        .word_class    (word_class),
-        .word_mark     (word_mark),
-        .word_keep     (word_keep),
-        .write_enable  (write_enable),
-        .write_slot    (write_slot),
-        .clear_done    (history_clear_done)
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .test_mode        (test_mode),
+        .slot_phase       (slot_phase),
+        .restart          (noise_restart),
+        .start            (noise_start),
+        .start_slot       (lookahead_slot),
+        .start_mark       (noise_mark),
+        .read_valid       (read_valid),
+        .read_slot        (read_slot),
+        .read_ahead       (read_ahead),
+        .read_ahead_slot  (read_ahead_slot),
+        .group_classes    (group_classes),
+        .draw             (draw),
+        .draw_mark        (draw_mark),
+        .prbs_bit         (prbs_bit),
+        .word_valid       (word_valid),
+        .word             (word),
+        .word_slot        (word_slot),
+        .word_class       (word_class),
+        .word_mark        (word_mark),
+        .word_keep        (word_keep),
+        .write_enable     (write_enable),
+        .write_slot       (write_slot),
+        .write_ahead      (write_ahead),
+        .write_ahead_slot (write_ahead_slot),
+        .clear_done       (history_clear_done)
     );
 
     // Filters
@@ -410,7 +420,9 @@ module cocoa_exc #(
         .noise_value         (noise_value),
         .noise_apply         (noise_apply),
         .write_enable        (write_enable),
-        .write_slot          (write_slot)
+        .write_slot          (write_slot),
+        .write_ahead         (write_ahead),
+        .write_ahead_slot    (write_ahead_slot)
     );
 
     emittance_servo u_servo (

@@ -15,6 +15,8 @@ module history_store (
     // slot read of the mask
     output logic        read_valid,
     output logic [11:0] read_slot,
+    output logic        read_ahead,
+    output logic [11:0] read_ahead_slot,
     input  logic [7:0]  group_classes,
 
     // noise generator
@@ -33,6 +35,8 @@ module history_store (
     // write-back when the slot reaches the input point
     input  logic        write_enable,
     input  logic [11:0] write_slot,
+    input  logic        write_ahead,
+    input  logic [11:0] write_ahead_slot,
 
     output logic        clear_done
 );
@@ -115,6 +119,10 @@ module history_store (
     assign read_valid = stage_pulse_q[READ_STAGE];
     assign read_slot = stage_slot_q[READ_STAGE];
 
+    // The slot read of the next clock, for the macros' clock gates
+    assign read_ahead = stage_pulse_q[READ_STAGE-1];
+    assign read_ahead_slot = stage_slot_q[READ_STAGE-1];
+
     // Clear every bank after reset
     logic       clearing_q;
     logic [8:0] clear_address_q;
@@ -132,6 +140,24 @@ module history_store (
     end
 
     assign clear_done = !clearing_q;
+
+    // Open each bank's clock one clock ahead of its clears, reads and write-backs
+    logic             clearing_ahead;
+    logic [BANKS-1:0] bank_clock_q;
+
+    assign clearing_ahead = clearing_q && clear_address_q != 9'd511;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank_clock_q <= '1;
+        end else begin
+            for (int b = 0; b < BANKS; b++) begin
+                bank_clock_q[b] <= clearing_ahead
+                    || (read_ahead && read_ahead_slot[11:9] == 3'(b))
+                    || (write_ahead && write_ahead_slot[11:9] == 3'(b));
+            end
+        end
+    end
 
     // Delay the new word to its write-back, one slot per register
     logic [31:0] write_word_q [WRITE_DELAY];
@@ -190,13 +216,14 @@ module history_store (
         assign write_data = clearing_q ? 32'd0 : write_word_q[WRITE_DELAY-1];
 
         sram_512x32 u_bank (
-            .clk        (clk),
-            .test_mode  (test_mode),
-            .select     (select),
-            .write      (write),
-            .address    (address),
-            .write_data (write_data),
-            .read_data  (read_data)
+            .clk          (clk),
+            .test_mode    (test_mode),
+            .clock_enable (bank_clock_q[b]),
+            .select       (select),
+            .write        (write),
+            .address      (address),
+            .write_data   (write_data),
+            .read_data    (read_data)
         );
 
         always_ff @(posedge clk or negedge rst_n) begin

@@ -8,6 +8,8 @@ module mask_store (
     // slot read, once for each group of four slots
     input  logic        read_valid,
     input  logic [11:0] read_slot,
+    input  logic        read_ahead,
+    input  logic [11:0] read_ahead_slot,
     output logic [7:0]  group_classes,
 
     // register window
@@ -64,6 +66,22 @@ module mask_store (
         end
     end
 
+    // Open the macro's clock one clock ahead of its clears, slot reads and register accesses
+    logic clearing_ahead;
+    logic macro_clock_q;
+
+    assign clearing_ahead = clearing_q && clear_address_q != 10'd1023;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            macro_clock_q <= 1'b1;
+        end else begin
+            macro_clock_q <= clearing_ahead
+                || (read_ahead && read_ahead_slot[1:0] == 2'd0)
+                || mask_req || (access_waiting_q && !access);
+        end
+    end
+
     // Drive the macro
     logic       select;
     logic       write;
@@ -86,13 +104,14 @@ module mask_store (
     end
 
     sram_1024x8 u_sram (
-        .clk        (clk),
-        .test_mode  (test_mode),
-        .select     (select),
-        .write      (write),
-        .address    (address),
-        .write_data (write_data),
-        .read_data  (read_data)
+        .clk          (clk),
+        .test_mode    (test_mode),
+        .clock_enable (macro_clock_q),
+        .select       (select),
+        .write        (write),
+        .address      (address),
+        .write_data   (write_data),
+        .read_data    (read_data)
     );
 
     // Register the read data at the macro, one register for each reader

@@ -38,7 +38,9 @@ module noise_scaler (
 
     // history write-back
     output logic        write_enable,
-    output logic [11:0] write_slot
+    output logic [11:0] write_slot,
+    output logic        write_ahead,
+    output logic [11:0] write_ahead_slot
 );
 
     localparam int SIDE = 3;
@@ -334,6 +336,10 @@ module noise_scaler (
 
     assign write_enable = write_back_q && !restart;
     assign write_slot = noise_slot;
+
+    // The write-back of the next clock, for the history banks' clock gates
+    assign write_ahead = entry_gated_q && !restart;
+    assign write_ahead_slot = product_pulse_q ? product_slot_q : noise_slot;
 
     // Hold valid and mark for one phase-0 clock, the mark even on a discarded slot
     logic noise_valid_q;
