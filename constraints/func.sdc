@@ -27,9 +27,29 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+
+# SRAM derates
+# The SRAMs have a typical view only. Each corner scales it by its factor from the physical plan, section
+# Macro derates at the corners, within a band of 10% for the view, and never inside the band that typical
+# timing takes: late delays and setup checks by the larger of 1.10 and 1.10 times the factor, early delays by
+# the smaller of 0.90 and 0.90 times the factor. Hold checks keep the view's values: the SRAMs' hold times
+# are negative and equal in every view of the compiler. A session that times one corner names its role in
+# SIGNOFF_ROLE; one that loads both corners, as the layout steps do, takes the fast factor early and the
+# slow one late.
+set sram_corner_factor {slow 1.41 typical 1.00 fast 0.79}
+if {[info exists ::SIGNOFF_ROLE]} {
+    set sram_early_factor [dict get $sram_corner_factor $::SIGNOFF_ROLE]
+    set sram_late_factor $sram_early_factor
+} else {
+    set sram_early_factor [dict get $sram_corner_factor fast]
+    set sram_late_factor [dict get $sram_corner_factor slow]
+}
+set sram_early [expr {min(0.90, 0.90 * $sram_early_factor)}]
+set sram_late [expr {max(1.10, 1.10 * $sram_late_factor)}]
 foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8} {
-    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -early $sram_early -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late $sram_late -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late $sram_late -cell_check [get_lib_cells */$macro]
 }
 
 # Slew limit

@@ -24,6 +24,73 @@ the launching flop and on the cells and wires of the path. A scan flop has a
 clock-to-output of 0.77 ns and a setup of 0.69 ns. The clock tree's own share
 of the derate is left to the placed timing.
 
+Macro derates at the corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs have a typical Liberty view only (TT, 1.80 V, 25 C). At the slow
+and the fast corner their delays are that view scaled by a corner factor
+``D``: the SRAM compiler's process ratio times the kit's standard cells'
+voltage and temperature ratio, with the process held. ``python3
+scripts/macro_derates.py`` reads the Liberty files of the kit and prints
+every ratio below; its last two lines give ``D``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ss_100C_1v60
+     - ff_n40C_1v95
+     - Source
+   * - Process
+     - 1.100
+     - 0.899
+     - The compiler's views of its 32x256 macro, SS_1p8V_25C and
+       FF_1p8V_25C against TT_1p8V_25C, clock to dout
+   * - Temperature
+     - 0.966
+     - 1.022
+     - Cells: tt_100C_1v80 against tt_025C_1v80 (slow); ff_n40C_1v95
+       against ff_100C_1v95, scaled from 140 to 65 C (fast)
+   * - Voltage
+     - 1.317
+     - 0.870
+     - Cells: ss_100C_1v40 against ss_100C_1v60 (slow); ff_n40C_1v95
+       against ff_n40C_1v76, scaled from 0.19 to 0.15 V (fast)
+   * - ``D``
+     - 1.41 (1.402, rounded up)
+     - 0.79 (0.799, rounded down)
+     -
+
+The cell ratios are the mean over 19 cells that the design uses (inverters,
+buffers, clkbuf_4 to 16, nand2, nor2, a21oi, o21ai, xnor2, mux2, the clock to
+output of sdfxtp and sdfrtp, sdlclkp) at 0.2 ns input slew and 10 fF. Each
+pair holds the corner's own process, and the slow one its temperature as
+well, so the slow product is the largest and the fast one the smallest of
+the pairs that do; the slow voltage ratio from ss_n40C_1v60 against
+ss_n40C_1v76 gives the same 1.317. The compiler's own 1.7 V and 1.9 V views
+(1.059 and 0.948 of typical) slope less than the cells (1.08 to 1.15 and
+0.91 to 0.93 for each 0.1 V), so the cells' ratio is the safer one. Its
+temperature views are not used: TT_1p8V_0C gives 0.765 and TT_1p8V_100C 13.2
+times typical, where the cells give 1.01 and 0.97. Its setup and hold tables
+are the same in all seven views.
+
+Both modes' constraints apply ``D`` to the SRAMs' Liberty cells within a band
+of 10% for the typical view, never inside the band that typical timing
+takes: late delays and setup checks by the larger of 1.10 and 1.10 ``D``,
+early delays by the smaller of 0.90 and 0.90 ``D``. That is 1.55 late and
+0.90 early at ss_100C_1v60, 1.10 and 0.90 at tt_025C_1v80, and 1.10 late
+and 0.71 early at ff_n40C_1v95. A session that times one corner names it,
+as sign-off does; the layout steps, which load both corners in one session,
+take 1.55 late and 0.71 early throughout, which is the same at the checks
+that bind (setup at the slow corner, hold at the fast one) and harsher at the
+others. Hold checks keep the view's values: the SRAMs' hold times are
+negative (-0.056 ns) and the same in every view of the compiler, and a
+derate on them under 1, which alone would tighten a negative hold, is taken
+by the sign-off SDC check as one that helps. The kit's cells at their own
+corners move further than ``D`` (ss_100C_1v60 is 1.63 times tt_025C_1v80,
+ff_n40C_1v95 0.69 times), so ``D`` stays an estimate until the macros have
+views at the corners.
+
 Limiter loop
 ~~~~~~~~~~~~
 

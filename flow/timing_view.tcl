@@ -27,6 +27,7 @@ set sink [file tempfile view_sdc view.sdc]
 puts $sink [join $lines \n]
 close $sink
 set ::clock_tree_built 1
+set ::SIGNOFF_ROLE [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $corner]
 read_sdc $view_sdc
 file delete $view_sdc
 

@@ -43,6 +43,7 @@ puts "clock_report: $database at $corner"
 
 # Read the functional constraints on the built tree
 set ::clock_tree_built 1
+set ::SIGNOFF_ROLE [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $corner]
 if {[catch {read_sdc $func_sdc} message]} { fail "constraints do not apply to $database: $message" }
 source $kit_platform/setRC.tcl
 foreach clock $clocks {

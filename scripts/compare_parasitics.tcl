@@ -80,6 +80,7 @@ if {$status} { fail "the capacitance sums stopped" }
 
 # Time each file in its own scene
 set ::clock_tree_built 1
+set ::SIGNOFF_ROLE [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $corner]
 read_sdc -mode func $func_sdc
 foreach label $labels spef $spef_files {
     read_spef -name $label $spef

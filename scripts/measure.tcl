@@ -85,6 +85,7 @@ if {!$tree_built} {
 # Clock arrival at the port registers
 if {$tree_built} {
     set ::clock_tree_built 1
+    set ::SIGNOFF_ROLE $corner
     read_sdc $func_sdc
     source $kit_platform/setRC.tcl
 
