@@ -373,6 +373,15 @@ of the row to 185 um from the channel, and the channel end stays placeable
 for the drivers of those pins. The west side of each row's westernmost macro
 is open to the filter region.
 
+Each macro's port 0 clock comes from its own clock gate (*Cocoa-EXC
+specification*, *Memories and their clear*). Before global placement the
+placement step finds each gate as the driver of its macro's ``clk0`` and
+puts it at the east end of the row that holds the pin, against the macro's
+halo, 2.3 to 2.8 um from the pin, where it stays while the other cells
+spread; the legalizer may then move it by a few sites. The gate's output
+net is therefore a few micrometres long, and the gate's enable register,
+which the placer draws to it, sits in the gap or at the row's west end.
+
 Regions
 -------
 
@@ -616,20 +625,30 @@ Headroom for the ECO
 The ECO revision keeps the tree and hangs its 32 new flops on leaves of the
 limiter's select clock gate, the gate of ``sel_q``. The leaves that can take
 them are those that clock the stage register from within 150 um of the
-room's centre (730, 508 um). The base has five, so each takes at most seven
-new flops. A new flop adds 1.9 fF of clock pin and, at 20 to 140 um from the
-leaf driver, 2 to 10 fF of wire. The clock slew limit is 150 ps at
-tt_025C_1v80, and the aim is 135 ps, which leaves room for the 5 to 8% by
-which the project's extraction and sign-off's differ.
+room's centre (730, 508 um), and each takes at most seven new flops. A new
+flop adds 1.9 fF of clock pin and, at 20 to 140 um from the leaf driver, 2
+to 10 fF of wire. The clock slew limit is 150 ps at tt_025C_1v80, and the
+aim is 135 ps, which leaves room for the 5 to 8% by which the project's
+extraction and sign-off's differ.
 
-On clkbuf_4, as the tree builder first sized them, the five leaves reached
-144 to 212 ps at tt with the ECO's flops on (E8). The clock tree step
-therefore finds these leaves by that query and builds them with clkbuf_8.
-clkbuf_16 held the slew under 90 ps, but clocked the stage register about
-0.2 ns earlier at ss, which moved that much slack from stage A to stage B
-and took 410 loop buffers to win back (E10). With clkbuf_8, from the clock
-report of the R11 and E13 layouts (project's extraction, nominal rules at
-tt and max rules at ss):
+The tree builder makes two to five such leaves, as the sinks fall: release
+1.1's base had five, release 1.2's first trees two or three, and with 11 or
+16 new flops on a leaf the new flops read 207 and 232 ps at sign-off (E18,
+and E19 on a tree without copied clock gates). The clock tree step therefore
+finds these leaves by that query and splits the one with the most sinks in
+two until there are five: a copy of its driver, fed from the same net, takes
+the sinks on one side. It then builds the five with clkbuf_16.
+
+On clkbuf_4, as the tree builder first sized them, the five leaves of
+release 1.0 reached 144 to 212 ps at tt with the ECO's flops on (E8), and
+clkbuf_8 held them to 131 ps (E13). clkbuf_16 held the slew under 90 ps,
+but clocked the stage register about 0.2 ns earlier at ss, which moves that
+much slack from stage A to stage B; in release 1.1 that took 410 loop
+buffers to win back (E10). Since release 1.2 the base's loop has headroom
+(below) and stage B is the tighter one, so release 1.2 builds the leaves
+with clkbuf_16. Release 1.1's leaves on clkbuf_8, from the clock report of
+the R11 and E13 layouts (project's extraction, nominal rules at tt and max
+rules at ss):
 
 .. list-table::
    :header-rows: 1
@@ -671,10 +690,26 @@ tt and max rules at ss):
      - 47 and 104 ps
      - 172 ps
 
-Sign-off reads 127 ps at the worst new flop (E13). The leaves' slew at ss
+Release 1.1's sign-off read 127 ps at the worst new flop (E13). The leaves' slew at ss
 is held only by the design's 0.75 ns transition limit. The tree's skew and
 the base's hold and setup stay closed (R11), and the ECO's new flops clock
 within 0.1 ns of ``sel_q``.
+
+Since release 1.2 the base holds two more things for the ECO. Global
+placement guides the stage register ``sel_q`` into a soft region 40 um
+around the room, because the room is a fixed box and the register's place
+otherwise moves with any change to the netlist or the constraints: release
+1.2's second layout put it 200 um south of the room, with no select leaf in
+reach (R15). And placement and both setup repairs time the paths into the
+loop's stage registers (``sel_q``, ``power_q``, ``leak_q``, ``sum_q``,
+``carry_q``, ``drive_kick``) against the period less 1.7 ns, by a
+``set_max_delay`` in those sessions alone, so that the base's loop keeps
+the 1.3 ns or so that the ECO's logic takes, wherever the placement puts
+it. Without it the base's loop kept 1.12 ns and the ECO missed its stages
+with 865 buffers (R16, E16); with it the loop kept 2.17 and 2.23 ns (R17).
+Both setup repairs aim at 0.5 ns everywhere, the loop's headroom counted
+from that margin, so that the routed slack is a chosen figure and not what a
+repair to zero on estimated wires leaves (R18).
 
 Each group of eight new flops takes its scan enable from a buffer of its
 own. The base's enable tree is repaired to the 0.75 ns limit, and the nets

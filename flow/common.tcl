@@ -53,3 +53,18 @@ proc microns {value} {
 proc database_units {value} {
     expr {round($value * [[ord::get_db_block] getDefUnits])}
 }
+
+# Time the limiter loop's stage paths with the ECO's headroom, or as the constraints have them
+# A repair that aims at a setup margin of its own adds it on top, so the loop's headroom is given less it.
+proc loop_headroom {on {margin 0}} {
+    global eco_loop_registers eco_loop_headroom
+    set registers [get_cells $eco_loop_registers]
+    if {![llength $registers]} { error "no limiter loop register matches $eco_loop_registers" }
+    if {$on} {
+        set limit [expr {[get_property [get_clocks bunch_clk] period] - $eco_loop_headroom + $margin}]
+        set_max_delay $limit -to $registers
+        puts [format "loop headroom: %d registers timed against %.3f ns" [llength $registers] $limit]
+    } else {
+        unset_path_exceptions -to $registers
+    }
+}

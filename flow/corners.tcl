@@ -10,9 +10,11 @@ set slow_rc_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky1
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_tree_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_sink_slew 0.2
-set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 
 # Repair
+# Setup repair aims at a margin, so that the routed slack is a chosen figure rather than what a repair to 0 on
+# estimated wires happens to leave.
+set setup_margin 0.5
 set hold_margin 0.1
 
 # Routing
@@ -32,9 +34,10 @@ set physical_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc
     sky130_fd_sc_hd__tapvpwrvgnd_1}
 
 # Open a stage in both modes at the slow and the fast corner
-# The SRAMs have a typical view only, so every scene reads it, and the SDC derates it by 10%. Scan shift is
-# timed beside the functional mode, because some of its paths exist in no other mode (the bunch reset reaches
-# its synchronizer with a hold check only in shift).
+# The SRAMs have a typical view only, so every scene reads it, and the SDC derates it: with both corners in
+# one session, by the slow corner's factor late and the fast corner's early. Scan shift is timed beside the
+# functional mode, because some of its paths exist in no other mode (the bunch reset reaches its synchronizer
+# with a hold check only in shift).
 set shift_sdc constraints/shift.sdc
 set scenes {slow func slow fast func fast shift_slow shift slow shift_fast shift fast}
 proc open_corners {database} {

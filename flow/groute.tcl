@@ -18,7 +18,9 @@ estimate_parasitics -global_routing
 report_corners
 global_route -start_incremental
 repair_design -case_ports
-repair_timing -setup
+loop_headroom 1 $setup_margin
+repair_timing -setup -setup_margin $setup_margin
+loop_headroom 0
 repair_design -case_ports
 repair_test_nets
 repair_timing -hold -hold_margin $hold_margin

@@ -40,6 +40,7 @@ set filter_start 1000
 # Macros
 set macro_spacing 60.0
 set macro_halo 2.0
+set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 # Port 0's clock, chip select, write enable and address pins lie 40 to 185 um from the data edge
 set gap_open_depth 200.0
 
@@ -85,10 +86,23 @@ set eco_room_box {706 472 754 544}
 # The ECO clocks its new flops from the select gate's leaves at the room. Each leaf that clocks the stage
 # register from within this reach of the room's centre (um) is built with a stronger cell, which holds its
 # clock-pin slew under 135 ps at typical with seven more flops on it, where clkbuf_4 gave 212 ps (run E8).
-# clkbuf_16 held it under 90 ps, but clocked the stage register 0.2 ns earlier, which stage A could not spare.
+# clkbuf_16 holds it under 90 ps and clocks the stage register about 0.2 ns earlier, which moves that much
+# slack from stage A to stage B; in release 1.1 stage A could not spare it (E10), since release 1.2's loop
+# headroom it can, and stage B is the tighter one (E22).
 set eco_stage_pattern {u_limiter.sel_q*}
+# Global placement guides the stage register to within this margin of the room (um)
+set eco_stage_margin 40.0
+# The limiter loop's stage registers, and the setup headroom that the base keeps on the paths into them for
+# the ECO (ns). Global placement and setup repair time those paths against the period less the headroom,
+# since the ECO adds about 1.3 ns to each stage (E13 kept 0.40 ns on a base loop of 1.70 ns).
+set eco_loop_registers {u_limiter.sel_q* u_limiter.power_q* u_limiter.leak_q* u_limiter.sum_q* u_limiter.carry_q*
+    u_limiter.drive_kick*}
+set eco_loop_headroom 1.7
 set eco_leaf_reach 150.0
-set eco_leaf_cell sky130_fd_sc_hd__clkbuf_8
+set eco_leaf_cell sky130_fd_sc_hd__clkbuf_16
+# The ECO's new flops, and the most that one leaf takes, as the plan's leaf budget has it for clkbuf_8
+set eco_new_flops 32
+set eco_leaf_flops 7
 # Placement regions along the strip, each from its start to its end in um from the core's west edge, with
 # the instances that it must hold. The filter region takes what is left between the corridor and the macros:
 # fenced as well, it pushed the slot phase and the register file's reads 3 to 4 ns past the clock.
