@@ -698,12 +698,13 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion_repair
 
 # Size and buffer the loop's cells on the late paths
 # Cells on paths into either loop stage with less than the margin may take another size, swap pins or get a
-# buffer, and every other cell stays. Each buffer counts against the ECO's limit, so the margin is the
-# least that leaves both stages above the plan's 0.3 ns at global routing: 0.2 ns left 0.28 ns with 84
-# buffers, 0.25 ns leaves about 0.4 ns with 121. A resized cell that no longer fits between its held
-# neighbours moves to the nearest free site.
+# buffer, and every other cell stays. Each buffer counts against the ECO's limit and a new size does not, so
+# a first repair only sizes and swaps, and a second buffers what is left. The repair stops at its margin, with
+# sizing alone a few ps above it (stage B 0.257 ns at a margin of 0.25, E22), so the margin is the plan's guard
+# of 0.3 ns and 0.05 ns more. A resized cell that no longer fits between its held neighbours moves to the
+# nearest free site.
 estimate_parasitics -global_routing
-set loop_margin 0.25
+set loop_margin 0.35
 set loop_ends [get_cells {u_limiter.sel_q[*]* u_limiter.sel_generate_q[*]* u_limiter.sel_propagate_q[*]* u_limiter.power_q[*]* u_limiter.leak_q[*]*
     u_limiter.sum_q[*]* u_limiter.carry_q[*]* u_limiter.drive_kick[*]*}]
 set sizable {}
@@ -723,6 +724,7 @@ foreach inst [$block getInsts] {
     if {![info exists sizing($inst)]} { $inst setDoNotTouch 1 }
 }
 global_route -start_incremental
+repair_timing -setup -sequence size,swap -setup_margin $loop_margin -skip_last_gasp
 repair_timing -setup -sequence size,swap,buffer -setup_margin $loop_margin -skip_last_gasp
 foreach net [$block getNets] {
     $net setDoNotTouch 0
