@@ -181,6 +181,17 @@ clock-report: $(CHECK_DATABASE)
 	    $(call check_log,$(CHECK_LOGS)/clock_report_$$corner.log,clock_report) || exit 1; \
 	done
 
+# SRAM path slack at the slow and the fast corner, with the parasitics of a sign-off run of the same layout
+.PHONY: macro-paths
+MACRO_PATHS_RUN ?= build/signoff/$(DESIGN)
+macro-paths: $(CHECK_DATABASE)
+	@mkdir -p $(CHECK_LOGS)
+	for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    MACRO_DATABASE=$(CHECK_DATABASE) MACRO_SPEF=$(MACRO_PATHS_RUN)/parasitics/$$corner.spef MACRO_CORNER=$$corner \
+	        $(LAYOUT_RUN) scripts/macro_paths.tcl > $(CHECK_LOGS)/macro_paths_$$corner.log 2>&1; \
+	    $(call check_log,$(CHECK_LOGS)/macro_paths_$$corner.log,macro_paths) || exit 1; \
+	done
+
 # Compare the layout under check with the pin order handed over
 pins-check: $(CHECK_DEF)
 	python3 scripts/pin_order.py $(CHECK_DEF) --check doc/pins
