@@ -243,7 +243,8 @@ rows S1 to S6 from the second review, and the fixes are those that
 
 The revised limiter loop of the ECO revision was reviewed in the same way,
 by a reviewer who got only the requirements and the revised plan. Rows F6 to
-F14 are its findings, and F15 was found by the ECO revision's sign-off.
+F14 are its findings, F15 was found by the ECO revision's sign-off and F16 by release
+1.2's runs.
 
 .. list-table::
    :header-rows: 1
@@ -321,9 +322,11 @@ F14 are its findings, and F15 was found by the ECO revision's sign-off.
        at the typical corner against 150 ps (E8), so the base's clock tree
        step now builds the select leaves at the room with clkbuf_8, found
        by query (*Cocoa-EXC physical plan*, Headroom for the ECO). With the
-       ECO's flops on, they read 127 ps at sign-off.
+       ECO's flops on, they read 127 ps at sign-off. Since release 1.2 the
+       step also splits those leaves until there are five (F16) and builds
+       them with clkbuf_16.
      - The ECO revision's sign-off (clocks); the leaf table of ``make
-       eco-clock-report``. Runs E10 and E11.
+       eco-clock-report``. Runs E10, E11 and E22.
    * - F15
      - Found by the ECO revision's sign-off (E8): the base's scan enable
        nets are repaired to the 0.75 ns limit, so the ECO's enable buffer
@@ -334,6 +337,18 @@ F14 are its findings, and F15 was found by the ECO revision's sign-off.
        nearest, among the nets with 0.15 ns of slew to spare, timed with
        the case lifted, and its repair times the enable nets the same way.
      - The ECO revision's sign-off (electrical), run E11 on.
+   * - F16
+     - Found by release 1.2's runs (E18, E19): the tree builder makes as
+       many select leaves at the room as the sinks fall into, two or three
+       on release 1.2's trees, so the new flops took 11 or 16 a leaf and
+       read 207 and 232 ps at sign-off. The stage report at global routing
+       does not show it.
+     - Medium
+     - The clock tree step splits the select leaf with the most sinks in
+       two, a copy of its driver taking one side's sinks, until five
+       clock the stage register near the room.
+     - The ECO revision's sign-off (clocks), run E22 on; the leaf table of
+       ``make clock-report``.
    * - F13
      - The new flops' scan stitching, chain lengths and shift hold were not
        planned.

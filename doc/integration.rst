@@ -5,7 +5,7 @@ Cocoa-EXC is delivered as one hardened block, ``cocoa_exc``, for the
 damper's beam-processing chip, which carries four copies, one for each beam
 and plane. Each copy sits in the kick path between the feedback filter on
 its north edge and the kicker drive on its south edge, on a strip of
-5,070.58 by 1,158.72 um (die). Two revisions ship, the base and the ECO.
+5,073.80 by 1,158.72 um (die). Two revisions ship, the base and the ECO.
 They have the same outline, pins, supply straps, clock tree and macro
 placement, so either one fits the same place in the chip.
 
@@ -85,9 +85,9 @@ carry their antenna figures.
 
 Each Liberty file comes from a session that has only its own corner loaded,
 so the fast view carries the fast corner's clock-to-output. For
-``drive_kick[0]`` it is 6.02 ns at ss_100C_1v60, 3.22 ns at tt_025C_1v80
-and 2.10 ns at ff_n40C_1v95 on the base revision of run R12, and 6.03, 3.23
-and 2.11 ns on its ECO revision (run E14). The view is timed with its corner's
+``drive_kick[0]`` it is 5.02 ns at ss_100C_1v60, 2.67 ns at tt_025C_1v80
+and 1.73 ns at ff_n40C_1v95 on the base revision of run R23, and 5.02, 2.67
+and 1.74 ns on its ECO revision (run E23). The view is timed with its corner's
 extracted parasitics and the functional constraints, with ``test_mode`` and
 ``scan_en`` at 0, and without the constraints' port driving cell, which
 would otherwise be counted into every arc. Its clock insertion delay is
@@ -100,8 +100,8 @@ They do not depend on a sign-off run. Sign-off extracts the same layout
 again with its own extractor, from the same rules files and cut
 resistances, and times with that result. The project's files carry more
 capacitance, as ``make parasitics-compare`` and ``make
-eco-parasitics-compare`` show on the final layouts of runs R12 and E14
-(measured on those of R11 and E13, which have the same DEF byte for byte).
+eco-parasitics-compare`` show on the final layouts of runs R23 and E23
+(measured in the same checkout after those runs).
 Capacitance is summed over every signal and clock net, and the slack is the
 worst in functional mode at the corner.
 
@@ -114,40 +114,41 @@ worst in functional mode at the corner.
      - Setup slack, hand-off and sign-off parasitics
      - Hold slack, hand-off and sign-off parasitics
    * - Base, ss_100C_1v60
-     - 566.0, 523.6 pF
-     - 1.081
-     - 1.651, 1.824 ns
-     - 0.287, 0.252 ns
+     - 588.7, 549.0 pF
+     - 1.072
+     - 0.981, 1.158 ns
+     - 0.389, 0.376 ns
    * - Base, tt_025C_1v80
-     - 503.2, 477.7 pF
-     - 1.053
-     - 4.533, 4.478 ns
-     - 0.169, 0.149 ns
+     - 524.3, 500.6 pF
+     - 1.047
+     - 4.715, 4.654 ns
+     - 0.198, 0.194 ns
    * - Base, ff_n40C_1v95
-     - 446.3, 427.5 pF
-     - 1.044
-     - 4.850, 4.812 ns
-     - 0.089, 0.090 ns
+     - 464.0, 446.3 pF
+     - 1.040
+     - 4.932, 4.893 ns
+     - 0.104, 0.098 ns
    * - ECO, ss_100C_1v60
-     - 574.7, 532.0 pF
-     - 1.080
-     - 0.232, 0.419 ns
-     - 0.287, 0.252 ns
+     - 597.7, 557.7 pF
+     - 1.072
+     - 0.331, 0.471 ns
+     - 0.389, 0.376 ns
    * - ECO, tt_025C_1v80
-     - 510.8, 485.0 pF
-     - 1.053
-     - 4.533, 4.478 ns
-     - 0.169, 0.145 ns
+     - 532.2, 508.3 pF
+     - 1.047
+     - 4.716, 4.654 ns
+     - 0.198, 0.194 ns
    * - ECO, ff_n40C_1v95
-     - 452.9, 433.9 pF
-     - 1.044
-     - 4.850, 4.812 ns
-     - 0.089, 0.090 ns
+     - 470.8, 452.9 pF
+     - 1.040
+     - 4.932, 4.893 ns
+     - 0.104, 0.098 ns
 
-The ratio is the same on clock and signal nets, and long single-layer
-wires agree within 7%. The excess lies on short nets with many vias, so
-the median net carries 1.19 to 1.23 times sign-off's capacitance, which is
-the "about 20%" of the earlier measurement. Trial extractions of the base
+The ratio is about the same on clock and signal nets (1.085 and 1.072 at
+ss_100C_1v60), and long single-layer wires agree within 7%. The excess lies
+on short nets with many vias, so the median net carries 1.19 to 1.22 times
+sign-off's capacitance, which is the "about 20%" of the earlier
+measurement. Release 1.1's layouts gave 1.081 at ss_100C_1v60. Trial extractions of the base
 at ss_100C_1v60 from edited copies of the kit's cell LEF (run R10's layout)
 show where it comes from. Cutting every via's landing pads down to the
 width of the wire removed 24 pF, and removing the metal inside the cells
@@ -164,8 +165,8 @@ The block's sign-off verdicts and every slack in these notes rest on
 sign-off's extraction. Time the chip with parasitics from that extractor
 and the kit's rules, so that the block's paths come out as they were
 signed off. Where your flow takes the block's SPEF as delivered, expect
-about 0.17 to 0.19 ns less setup slack at ss_100C_1v60 than sign-off gives,
-and the same hold slack at ff_n40C_1v95 within 1 ps.
+about 0.14 to 0.18 ns less setup slack at ss_100C_1v60 than sign-off gives,
+and hold slack at ff_n40C_1v95 within 6 ps of sign-off's.
 
 The SDC files stand alone. They are written out from the constraints in
 ``constraints/``, with every pattern and procedure resolved into ports,
@@ -188,7 +189,8 @@ path on the build machine.
 Outline and pins
 ----------------
 
-The outline is 5,070.58 by 1,158.72 um, with the long edges north and
+The outline is 5,073.80 by 1,158.72 um (3.22 um wider than release 1.1's),
+with the long edges north and
 south (*Cocoa-EXC physical plan*, section *Outline*). The signal pins are
 on three edges, and the east edge has none.
 
@@ -249,10 +251,12 @@ own budget must leave room for the block's share.
    * - Supply
      - 1.80 V typical
    * - Drop inside the block, per rail
-     - At most 54 mV, and 0.85 mV on the worse rail (base, run R12)
+     - At most 54 mV, and 0.47 mV on the worse rail (both revisions, runs
+       R23 and E23)
    * - Power, cells and macros
-     - 97.3 mW on the workload's activity, 74 mW of it for the SRAMs
-       (base, run R12)
+     - 63.7 mW on the workload's activity for the base (run R23) and
+       57.7 mW for the ECO revision (run E23), 41.6 mW of each for the
+       SRAMs, of which 40 mW is the 5 mW per SRAM taken for them
    * - Strap pitch and positions
      - In the LEF
 
@@ -283,8 +287,8 @@ reset. Each clock has a tree of its own, built from its pin
 The insertion delay below is the mean latency over every register of the
 clock, and the spread runs from the earliest register to the latest. The
 figures are from the clock report on each revision's final layout of runs
-R12 and E14 (``make clock-report`` and ``make eco-clock-report``, run on
-the same layouts of R11 and E13), with the
+R23 and E23 (``make clock-report`` and ``make eco-clock-report``, run on
+DEFs equal to theirs byte for byte), with the
 port's driving cell (``sky130_fd_sc_hd__buf_2``) as the port budgets take
 it. The Liberty views take an ideal edge at the pin, which gives the lower
 insertion in the last rows.
@@ -299,43 +303,44 @@ insertion in the last rows.
      - ff_n40C_1v95
    * - ``bunch_clk`` insertion delay
      - Base
-     - 4.99 ns
-     - 2.72 ns
-     - 1.80 ns
+     - 4.31 ns
+     - 2.33 ns
+     - 1.53 ns
    * - ``bunch_clk`` insertion delay
      - ECO
-     - 5.00 ns
-     - 2.73 ns
-     - 1.81 ns
+     - 4.33 ns
+     - 2.34 ns
+     - 1.53 ns
    * - ``bunch_clk`` spread
      - Base
-     - 0.34 ns
-     - 0.17 ns
-     - 0.11 ns
+     - 0.30 ns
+     - 0.18 ns
+     - 0.14 ns
    * - ``bunch_clk`` spread
      - ECO
-     - 0.35 ns
-     - 0.17 ns
-     - 0.11 ns
+     - 0.30 ns
+     - 0.18 ns
+     - 0.13 ns
    * - ``hclk`` insertion delay and spread
      - Both
-     - 1.10 and 0.02 ns
-     - 0.59 and 0.02 ns
-     - 0.40 and 0.02 ns
+     - 0.95 and 0.06 ns
+     - 0.52 and 0.03 ns
+     - 0.35 and 0.02 ns
    * - ``bunch_clk`` insertion in the Liberty view
      - Base, ECO
-     - 4.76, 4.77 ns
-     - 2.59, 2.60 ns
-     - 1.72, 1.72 ns
+     - 3.80, 3.81 ns
+     - 2.06, 2.07 ns
+     - 1.36, 1.36 ns
    * - ``hclk`` insertion in the Liberty view
      - Both
-     - 0.86 ns
-     - 0.46 ns
-     - 0.31 ns
+     - 0.69 ns
+     - 0.37 ns
+     - 0.25 ns
 
 The ECO's 32 new flops hang on five leaves of the limiter's select clock
-gate, which the base builds with clkbuf_8 for them. Their clock-pin slew is
-127 ps at tt_025C_1v80 at sign-off (E14), within the limit of 150 ps, and
+gate, which the base splits to five and builds with clkbuf_16 for them.
+Their clock-pin slew is 117 ps at tt_025C_1v80 at sign-off (E23), within the
+limit of 150 ps, and
 the mean of the port registers stays within 10 ps of the base.
 
 Every north and south port is registered at its pin. The port budgets
@@ -482,8 +487,14 @@ Estimates
 ---------
 
 The SRAMs have a typical timing view only, so every figure that passes
-through an SRAM at ss_100C_1v60 or ff_n40C_1v95 is an estimate, and the
-constraints derate the SRAMs by 10% to cover it. No port arc passes
+through an SRAM at ss_100C_1v60 or ff_n40C_1v95 is an estimate. The
+constraints scale the SRAMs' delays and setup checks by a factor for each
+corner, 1.41 at ss_100C_1v60 and 0.79 at ff_n40C_1v95, within a 10% band
+(1.55 late and 0.90 early at ss, 1.10 late and 0.71 early at ff), derived
+in *Cocoa-EXC physical plan*, *Macro derates at the corners*; the SDC that
+the hand-off writes, from a session with all three corners loaded, carries
+1.55 late and 0.71 early at every corner. Time the SRAMs in the chip with
+the same factors. No port arc passes
 through an SRAM in either revision, because every read data bus is
 registered beside its macro, so the Liberty views say this only in a
 comment at their head. The static drop rests on 5 mW taken for each SRAM,
@@ -500,14 +511,14 @@ Sign-off
      - Project checks
      - Equivalence
    * - Base
-     - SIGNOFF PASS (R12 with --record, 28 passed); SIGNOFF PASS (R13 with --release, 29 passed)
+     - SIGNOFF PASS (R23 with --record, 28 passed); release run R24 at the release commit (*Runs*)
      - Every own check passed (floorplan, scan shift of all eight chains,
-       power-up, measure, pin order), run R12
+       power-up, measure, pin order), run R23
      - The sign-off command's equiv and rtl checks; the placed netlist
        proved against the RTL in CI
    * - ECO
-     - SIGNOFF PASS (E14 with --record, 29 passed); SIGNOFF PASS (E15 with --release, 30 passed)
-     - Every own check passed (instance count 352 added and 0 moved,
-       macros, floorplan, pin order, scan shift, power-up, measure), run E14
+     - SIGNOFF PASS (E23 with --record, 29 passed); release run E24 at the release commit (*Runs*)
+     - Every own check passed (instance count 325 added and 0 moved,
+       macros, floorplan, pin order, scan shift, power-up, measure), run E23
      - The sign-off command's equiv check; the patched RTL proved against
-       the ECO's synthesis, and that against the final netlist, run E14
+       the ECO's synthesis, and that against the final netlist, run E23

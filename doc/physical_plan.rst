@@ -211,7 +211,10 @@ and the ECO feeds their scan enables from nets with slew to spare
 (*Headroom for the ECO* under *Clocks*). On that base the stages keep 0.19
 and 0.15 ns at global routing with the loop sized under 0.1 ns (E11).
 Sizing and buffering the loop's cells under 0.25 ns leaves 0.40 and
-0.42 ns within 352 instances (E13), above the 0.3 ns guard.
+0.42 ns within 352 instances (E13), above the 0.3 ns guard. On release
+1.2's base, whose loop has 1.7 ns of headroom, the loop's cells under
+0.35 ns are sized first and then buffered, and the stages keep 0.48 and
+0.41 ns within 325 instances (E23).
 
 The kick takes four clocks from the north input register to the south output
 register at zero delay, one under the specification's limit of five. The
@@ -329,10 +332,10 @@ row plus the fabric end, the kick corridor and the filter logic west of it.
      - 24, the nearest to the planned count (run T3)
    * - Die width x height
      -
-     - 5,070.58 x 1,158.72 um, 5.875 mm2
+     - 5,073.80 x 1,158.72 um, 5.879 mm2 (run R23; release 1.1 5,070.58 um wide)
    * - Core width x height
      - 5.09 x 1.13 mm
-     - 5,059.54 x 1,147.84 um, 5.808 mm2
+     - 5,062.76 x 1,147.84 um, 5.811 mm2 (run R23)
    * - Aspect ratio of the core
      - 4.5:1
      - 4.41:1
@@ -475,29 +478,33 @@ Clocks
 
 ``bunch_clk`` enters at the middle of the west edge, and the tree builder
 builds its whole tree from that pin. No buffer is placed by hand. The root
-buffer stands beside the pin, and two more buffers carry the clock east
-along the middle of the strip, to x 805 um and x 1,693 um, where the tree
-first branches. The branches spread from there over the whole strip, west to
-the fabric end and east through the channel to the SRAMs, with their last
-buffers at x 5,031 um. Every register hangs 12 to 14 cells from the pin,
-with at most one clock gate on the way, and its leaf driver stands within a
-few micrometres of it. The SRAMs' clock pins are sinks of the same tree.
-``hclk`` has a small tree of its own at the fabric end, with three cells
-from the pin to every register. The two clocks are asynchronous, and only
-the register bridge crosses between them.
+buffer stands 100 um east of the pin, and one more buffer carries the clock
+east along the middle of the strip to x 1,176 um, where the tree first
+branches. The branches spread from there over the whole strip, west to the
+fabric end and east through the channel to the SRAMs' clock gates, with
+their last buffers at x 4,376 um. Every register hangs 8 or 9 cells from the
+pin, with at most one clock gate on the way, and its leaf driver stands
+within a few micrometres of it. Each SRAM's port 0 is clocked through its own
+gate beside the pin, whose clock input is a sink of the same tree, and port
+1's clock is tied low. In release 1.1 both SRAM clock pins were sinks at the
+macros' far edges, out to x 5,031 um, and the tree was 12 to 14 cells deep.
+``hclk`` has a small tree of its own at the fabric end, with two cells from
+the pin to every register. The two clocks are asynchronous, and only the
+register bridge crosses between them.
 
-The figures below are from run R12 (the report ran on R11's layout, the
-same DEF byte for byte), as the clock report gives them for each corner (``make clock-report``, which writes
-``build/clock_report/CORNER.rpt``). A latency is taken midway between the
-early and the late arrival under the 5% derates, with the port's driving
-cell, as the port budgets take it, and x counts from the west core edge.
+The figures below are from the layout of run R23 (the report ran on the same
+DEF, byte for byte), as the clock report gives them for each corner (``make
+clock-report``, which writes ``build/clock_report/CORNER.rpt``). A latency is
+taken midway between the early and the late arrival under the 5% derates,
+with the port's driving cell, as the port budgets take it, and x counts from
+the west core edge.
 
 Insertion along the tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The insertion delay of ``bunch_clk`` is the sum of four parts: from the pin
-to the root buffer's output, along the trunk to its last buffer, through
-the branch levels to the leaf driver, and the leaf wire to the register.
+The insertion delay of ``bunch_clk`` is the sum of three parts: from the pin
+to the root buffer's output, through the trunk and branch levels to the leaf
+driver, and the leaf wire to the register.
 
 .. list-table::
    :header-rows: 1
@@ -506,35 +513,31 @@ the branch levels to the leaf driver, and the leaf wire to the register.
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - Pin to the root buffer's output, x 5 um
-     - 0.55 ns
-     - 0.31 ns
-     - 0.21 ns
-   * - Trunk, two buffers to x 1,693 um
-     - 0.96 ns
-     - 0.52 ns
-     - 0.34 ns
-   * - Branches to the leaf driver's output
-     - 3.48 ns
-     - 1.89 ns
-     - 1.25 ns
+   * - Pin to the root buffer's output, x 99 um
+     - 0.90 ns
+     - 0.49 ns
+     - 0.32 ns
+   * - Trunk and branches to the leaf driver's output
+     - 3.42 ns
+     - 1.84 ns
+     - 1.21 ns
    * - Leaf wire to the register
      - 0.00 ns
      - 0.00 ns
      - 0.00 ns
-   * - Insertion delay, mean over 6,217 registers
-     - 4.99 ns
-     - 2.72 ns
-     - 1.80 ns
+   * - Insertion delay, mean over 6,225 registers
+     - 4.31 ns
+     - 2.33 ns
+     - 1.53 ns
    * - Spread over every register, latest minus earliest
-     - 0.34 ns
-     - 0.17 ns
-     - 0.11 ns
+     - 0.30 ns
+     - 0.18 ns
+     - 0.14 ns
 
-The branches take two thirds of the insertion. Because the tree is balanced
-from the pin, the insertion is flat along the strip, although the trunk
-ends 1.7 mm east of the pin. The means of 500 um bins lie within 0.03 ns of
-each other at the slow corner.
+Because the tree is balanced from the pin, the insertion is flat along the
+strip. The means of 500 um bins lie within 0.08 ns of each other at the slow
+corner, and the SRAMs' clock pins, behind their gates, within 0.03 ns of the
+registers' mean.
 
 .. list-table::
    :header-rows: 1
@@ -545,47 +548,52 @@ each other at the slow corner.
      - tt_025C_1v80, mean
      - ff_n40C_1v95, mean
    * - 0 to 500
-     - 158
-     - 4.91, 4.99, 5.14 ns
-     - 2.72 ns
-     - 1.80 ns
+     - 161
+     - 4.15, 4.25, 4.40 ns
+     - 2.29 ns
+     - 1.49 ns
    * - 500 to 1,000
-     - 2,585
-     - 4.84, 4.99, 5.15 ns
-     - 2.72 ns
-     - 1.80 ns
+     - 2,586
+     - 4.14, 4.32, 4.42 ns
+     - 2.33 ns
+     - 1.53 ns
    * - 1,000 to 1,500
-     - 2,555
-     - 4.82, 4.99, 5.16 ns
-     - 2.72 ns
-     - 1.80 ns
+     - 2,728
+     - 4.15, 4.32, 4.44 ns
+     - 2.33 ns
+     - 1.53 ns
    * - 1,500 to 2,000
-     - 531
-     - 4.86, 4.98, 5.09 ns
-     - 2.74 ns
-     - 1.82 ns
+     - 88
+     - 4.18, 4.28, 4.38 ns
+     - 2.32 ns
+     - 1.52 ns
    * - 2,000 to 2,500
-     - 46
-     - 4.94, 4.97, 4.99 ns
-     - 2.72 ns
-     - 1.81 ns
+     - 364
+     - 4.22, 4.33, 4.39 ns
+     - 2.36 ns
+     - 1.55 ns
    * - 2,500 to 3,000
-     - 26
-     - 4.95, 4.99, 5.07 ns
-     - 2.73 ns
-     - 1.81 ns
+     - 3
+     - 4.28, 4.30, 4.31 ns
+     - 2.36 ns
+     - 1.56 ns
    * - 3,000 to 3,500
-     - 316
-     - 4.88, 4.99, 5.06 ns
-     - 2.74 ns
-     - 1.82 ns
-   * - SRAM clock pins, in the macro rows
-     - 16 pins
-     - 4.90, 5.03, 5.20 ns
-     - 2.77 ns
-     - 1.84 ns
+     - 246
+     - 4.19, 4.30, 4.42 ns
+     - 2.35 ns
+     - 1.55 ns
+   * - 3,500 to 4,000
+     - 49
+     - 4.21, 4.29, 4.33 ns
+     - 2.34 ns
+     - 1.54 ns
+   * - SRAM clock pins (port 0), at their gates
+     - 8 pins
+     - 4.25, 4.34, 4.50 ns
+     - 2.36 ns
+     - 1.55 ns
 
-No register lies east of x 3,500 um, where only the SRAMs are clocked.
+No register lies east of x 4,000 um, where only the SRAMs are clocked.
 
 Both clocks
 ~~~~~~~~~~~
@@ -597,27 +605,26 @@ Both clocks
      - ``bunch_clk``
      - ``hclk``
    * - Registers
-     - 6,217
+     - 6,225
      - 104
    * - Cells from the pin to a register
-     - 12 to 14
-     - 3
+     - 8 or 9
+     - 2
    * - Mean insertion delay at ss, tt and ff
-     - 4.99, 2.72 and 1.80 ns
-     - 1.10, 0.59 and 0.40 ns
+     - 4.31, 2.33 and 1.53 ns
+     - 0.95, 0.52 and 0.35 ns
    * - Spread over every register at ss, tt and ff
-     - 0.34, 0.17 and 0.11 ns
-     - 0.02, 0.02 and 0.02 ns
+     - 0.30, 0.18 and 0.14 ns
+     - 0.06, 0.03 and 0.02 ns
    * - Port registers, farthest from the mean at ss, tt and ff
-     - 0.11, 0.05 and 0.03 ns (limit 0.5 ns)
-     - 0.01, 0.02 and 0.02 ns (limit 0.6 ns)
+     - 0.08, 0.04 and 0.03 ns (limit 0.5 ns)
+     - 0.04, 0.01 and 0.01 ns (limit 0.6 ns)
 
 The port registers are the 46 north input and 29 south output registers on
 ``bunch_clk``, and the 82 registers on ``hclk`` that the AHB-Lite inputs
 reach or that drive its outputs. The report measures no slew, which the
-sign-off run judges. Earlier builds gave a similar tree: run R8, before the
-room at the stage register, had its trunk at x 1,044 and x 1,916 um and a
-mean insertion of 5.20 ns at ss with 0.24 ns of spread.
+sign-off run judges. Release 1.1's tree (R12) had a mean insertion of
+4.99 ns at ss with 0.34 ns of spread.
 
 Headroom for the ECO
 ~~~~~~~~~~~~~~~~~~~~
@@ -641,14 +648,14 @@ the sinks on one side. It then builds the five with clkbuf_16.
 
 On clkbuf_4, as the tree builder first sized them, the five leaves of
 release 1.0 reached 144 to 212 ps at tt with the ECO's flops on (E8), and
-clkbuf_8 held them to 131 ps (E13). clkbuf_16 held the slew under 90 ps,
-but clocked the stage register about 0.2 ns earlier at ss, which moves that
+clkbuf_8 held them to 131 ps (E13). In E10 clkbuf_16 held the slew under
+90 ps, but clocked the stage register about 0.2 ns earlier at ss, which moves that
 much slack from stage A to stage B; in release 1.1 that took 410 loop
 buffers to win back (E10). Since release 1.2 the base's loop has headroom
 (below) and stage B is the tighter one, so release 1.2 builds the leaves
-with clkbuf_16. Release 1.1's leaves on clkbuf_8, from the clock report of
-the R11 and E13 layouts (project's extraction, nominal rules at tt and max
-rules at ss):
+with clkbuf_16. From the clock report of the R23 and E23 layouts (run on
+DEFs equal to theirs byte for byte; project's extraction, nominal rules at tt
+and max rules at ss):
 
 .. list-table::
    :header-rows: 1
@@ -659,41 +666,42 @@ rules at ss):
      - Pin and wire capacitance with the ECO
      - Slew at tt, base and with the ECO
      - Slew at ss with the ECO
-   * - (759, 464)
-     - 2
-     - 7
-     - 17 and 30 fF
-     - 38 and 93 ps
-     - 154 ps
-   * - (687, 434)
-     - 2
+   * - (676, 445)
+     - 3
      - 4
-     - 11 and 37 fF
-     - 36 and 96 ps
-     - 162 ps
-   * - (704, 469)
-     - 6
-     - 7
-     - 24 and 37 fF
-     - 66 and 116 ps
-     - 190 ps
-   * - (742, 526)
-     - 5
-     - 7
-     - 22 and 48 fF
-     - 68 and 131 ps
-     - 217 ps
-   * - (768, 559)
+     - 13 and 49 fF
+     - 45 and 81 ps
+     - 132 ps
+   * - (783, 496)
      - 3
      - 7
-     - 19 and 35 fF
-     - 47 and 104 ps
-     - 172 ps
+     - 19 and 83 fF
+     - 89 and 119 ps
+     - 194 ps
+   * - (701, 562)
+     - 4
+     - 7
+     - 20 and 35 fF
+     - 42 and 76 ps
+     - 121 ps
+   * - (702, 573), split from the one above
+     - 5
+     - 7
+     - 22 and 37 fF
+     - 45 and 79 ps
+     - 126 ps
+   * - (677, 472), split from the first
+     - 4
+     - 7
+     - 20 and 59 fF
+     - 51 and 97 ps
+     - 157 ps
 
-Release 1.1's sign-off read 127 ps at the worst new flop (E13). The leaves' slew at ss
-is held only by the design's 0.75 ns transition limit. The tree's skew and
-the base's hold and setup stay closed (R11), and the ECO's new flops clock
-within 0.1 ns of ``sel_q``.
+Sign-off reads 117 ps at the worst new flop (E23); release 1.1's five
+leaves on clkbuf_8 read 93 to 131 ps in the project's report and 127 ps at
+sign-off (E13). The leaves' slew at ss is held only by the design's 0.75 ns
+transition limit. The tree's skew and the base's hold and setup stay closed
+(R23), and the ECO's new flops clock within 0.1 ns of ``sel_q``.
 
 Since release 1.2 the base holds two more things for the ECO. Global
 placement guides the stage register ``sel_q`` into a soft region 40 um
@@ -734,5 +742,8 @@ Clock gates are the kit's latch gate with a test enable
 ``test_mode`` on the test enable. The coefficient and gain table registers are
 gated per entry by their write enable. The registers that move at the slot
 rate are gated by the slot phase. They load every other clock, but their
-paths are timed as single-cycle paths, without a multicycle exception. The
-ECO's new flops go on existing clock leaves and scan chains.
+paths are timed as single-cycle paths, without a multicycle exception. Each
+SRAM's port 0 has a gate of its own, enabled by a register loaded a clock
+ahead, and ``test_mode`` opens it in scan shift and capture like every other
+gate, while the chip select stays inactive. The ECO's new flops go on
+existing clock leaves and scan chains.

@@ -1,14 +1,15 @@
 Release notes
 =============
 
-Release 1.1 of Cocoa-EXC delivers two revisions of the same block,
-``cocoa_exc``, for the damper's beam-processing chip, and both are signed
-off. The ECO revision, which attenuates only the excitation, ships beside
-the base because it awaits machine-protection approval. Both come from
-commit 55ec06a, built from a clean checkout by ``make signoff`` (runs R12
-and E14), and both pass ``signoff run --release`` at commit 96d5470
-(runs R13 and E15), which adds only that run's record, the pictures and
-documents to 55ec06a.
+Release 1.2 of Cocoa-EXC delivers the same two revisions of ``cocoa_exc``
+as release 1.1, with the same function, pins, bench and limits and an
+outline 3.2 um wider, at 63.7 mW (base) and 57.7 mW (ECO) on the workload,
+where release 1.1 took 97.3 and 90.9 mW. Both come from commit 418a344,
+built from a clean checkout by ``make signoff`` with ``--record`` (runs R23
+and E23), and both are judged by ``signoff run --release`` at the release
+commit (runs R24 and E24), which adds to 418a344 that run's record, the
+pictures, documents, the power breakdown script and the ``macro-paths``
+target, none of which the build or the sign-off reads.
 
 Revisions
 ---------
@@ -22,47 +23,103 @@ Revisions
      - Runs
    * - Base
      - ``y = sat16(((f + n) * T[idx] + 2^14) >> 15)``
-     - SIGNOFF PASS (R12 with --record, 28 passed); SIGNOFF PASS (R13 with --release, 29 passed)
-     - R12 (``make signoff`` with ``--record``), R13 (``--release``)
+     - SIGNOFF PASS (R23 with --record, 28 passed); release run R24 at the release commit (*Runs*)
+     - R23 (``make signoff`` with ``--record``), R24 (``--release``)
    * - ECO
      - ``y = sat16(f + ((n * T[idx] + 2^14) >> 15))``
-     - SIGNOFF PASS (E14 with --record, 29 passed); SIGNOFF PASS (E15 with --release, 30 passed)
-     - E14 (``make signoff`` with ``--record``), E15 (``--release``)
+     - SIGNOFF PASS (E23 with --record, 29 passed); release run E24 at the release commit (*Runs*)
+     - E23 (``make signoff`` with ``--record``), E24 (``--release``)
 
-The RTL of the base is frozen as of commit 69017a4. The ECO is the patch
-``eco/power_limiter.patch`` on that RTL, and its layout is the base's final
-database with the patch's logic placed and routed into it: 352 instances
-added, none moved, 87 removed and none resized, against the limit of 400
-added or moved. Outline, pins, supply straps, macros and the clock tree are
-the base's.
+The ECO is the patch ``eco/power_limiter.patch`` on the base's RTL, and its
+layout is the base's final database with the patch's logic placed and routed
+into it: 325 instances added, none moved, 57 removed and none resized, against the limit of 400 added or moved. Outline, pins,
+supply straps, macros and the clock tree are the base's.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-The function of both revisions is unchanged. The layouts change:
+The function of both revisions is unchanged. The RTL changes only in the
+SRAM wrappers and in what generates their enables, for power (*Cocoa-EXC
+specification*, *Memories and their clear* and *RTL freeze*):
 
-- The base's clock tree step builds the select clock gate's leaves that
-  clock the stage register from within 150 um of the ECO's room with
-  clkbuf_8 in place of clkbuf_4 (*Cocoa-EXC physical plan*, Headroom for
-  the ECO). Setup slack at ss_100C_1v60 moves from 1.70 to 1.82 ns and hold
-  slack from 0.073 to 0.090 ns, and the mean insertion of ``bunch_clk`` is
-  4.99 ns at ss (the clock report of R12).
-- The ECO stage hangs its 32 new flops on those leaves, seven or fewer a
-  leaf, which gives 127 ps of clock-pin slew at tt_025C_1v80 where release
-  1.0 gave 212 ps. It feeds its four scan enable buffers from the nets
-  whose drivers lie nearest among those with 0.15 ns of slew to spare,
-  and repairs the enable nets with the case analysis on ``scan_en``
-  lifted, so no enable net is over the limit (0.766 ns in 1.0). It sizes
-  and buffers the loop's cells under 0.25 ns, which leaves both loop
-  stages at 0.40 and 0.42 ns at global routing, above the plan's 0.3 ns,
-  within 352 instances.
-- ``limiter_extremes`` gains a turn at a window shift of 1 with small
-  kicks, which catches the leaky-sum mutant that survived in the ECO
-  revision. The bench notes argue why the one remaining survivor, in the
-  delay line's hold branch, can change no output in functional mode.
-- ``make parasitics-compare`` measures the hand-off SPEF against
-  sign-off's extraction, and *Integration notes* states the difference and
-  which parasitics the chip should time with.
+- Each SRAM's port 1 clock is tied low, and port 0 is clocked through a
+  clock gate of its own, opened only in the clocks that select the macro:
+  a history bank in its clear, its slot's read and its write-back, the
+  mask SRAM in its clear, its slot reads and its register accesses. Each
+  enable is a register loaded a clock ahead. In scan shift every gate is
+  open through its test input and every chip select inactive.
+- The constraints derate the SRAMs at each corner from a stated basis
+  (*Cocoa-EXC physical plan*, *Macro derates at the corners*): 1.41 at
+  ss_100C_1v60 and 0.79 at ff_n40C_1v95, from the compiler's process ratio
+  and the kit's cells' voltage and temperature ratio, applied to delays and
+  setup checks within a 10% band. Release 1.1 took 0.90 and 1.10 at every
+  corner.
+
+The layouts change with them (*Cocoa-EXC physical plan*, *Headroom for the
+ECO*; *Runs*, *Power at the SRAM clocks*):
+
+- Each SRAM clock gate stands at its macro's clock pin. The tree is 8 or 9
+  cells deep where it was 12 to 14, with a mean insertion of 4.31 ns at
+  ss_100C_1v60 (4.99 ns in 1.1).
+- The base keeps the ECO's needs by construction: the stage register is
+  guided to the ECO's room, the limiter loop is placed and repaired with
+  1.7 ns of headroom, both setup repairs aim at 0.5 ns, and the clock tree
+  step splits the select leaves at the room until there are five and builds
+  them with clkbuf_16.
+- The ECO's loop repair sizes before it buffers and aims at 0.35 ns, the
+  plan's guard and 0.05 ns more.
+
+Power
+-----
+
+Sign-off's power check on the workload run, by part
+(``scripts/power_breakdown.py`` on each run's instance table; the SRAMs'
+5 mW each of the specification is in their rows):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Base, release 1.1 (R13)
+     - Base, release 1.2 (R23)
+     - ECO, release 1.2 (E23)
+   * - Seven history banks
+     - 66.13 mW
+     - 36.43 mW
+     - 36.43 mW
+   * - Mask SRAM
+     - 8.02 mW
+     - 5.21 mW
+     - 5.21 mW
+   * - Clock tree buffers
+     - 6.65 mW
+     - 5.83 mW
+     - 5.85 mW
+   * - Clock gates
+     - 1.74 mW
+     - 1.86 mW
+     - 1.86 mW
+   * - Sequential cells
+     - 5.30 mW
+     - 5.35 mW
+     - 5.04 mW
+   * - Combinational cells
+     - 9.47 mW
+     - 8.98 mW
+     - 3.35 mW
+   * - Total (target: 70 mW base, 65 mW ECO)
+     - 97.31 mW
+     - 63.67 mW
+     - 57.75 mW
+
+The SRAMs' Liberty power fell from 34.15 to 1.65 mW: it is paid at
+each clock edge whatever the chip select, and each bank is now clocked in
+its own slots only. The tree is shallower, because the SRAMs' clock pins no
+longer pull its last buffers to the east end. The next largest part, the
+clock tree with its gates, was tried without the copies of clock gates that
+the tree builder makes (R19 to R21): 1.7 to 2.0 mW less, but the gates'
+enables then got 1 to 2 ns less time and the reset's way into one of them
+fell to 0.21 ns in one build, so the copies stay.
 
 What each revision delivers
 ---------------------------
@@ -72,44 +129,58 @@ What each revision delivers
 and SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (each from a
 session with that corner alone), the netlist with and without supply pins,
 and an SDC for each of the modes ``func`` and ``shift``. *Integration notes*
-gives the pin orders, supplies, clocks, resets, scan and what rests on
-estimates.
+gives the pin orders, supplies, clocks, resets, scan, each revision's power
+and what rests on estimates. The pin orders are those of release 1.1
+(``make pins-check`` against ``doc/pins``). The die is 3.2 um wider than
+release 1.1's (5,073.8 x 1,158.7 um), since the floorplan sizes the core
+from the synthesized cell area.
 
 .. list-table:: Sign-off figures
    :header-rows: 1
 
    * - Figure
-     - Base, run R12
-     - ECO, run E14
+     - Base, run R23 (release 1.1, R12)
+     - ECO, run E23 (release 1.1, E14)
    * - Verdict of the sign-off command
-     - SIGNOFF PASS (R12 with --record, 28 passed); SIGNOFF PASS (R13 with --release, 29 passed)
-     - SIGNOFF PASS (E14 with --record, 29 passed); SIGNOFF PASS (E15 with --release, 30 passed)
+     - SIGNOFF PASS (R23 with --record, 28 passed); release run R24 at the release commit (*Runs*)
+     - SIGNOFF PASS (E23 with --record, 29 passed); release run E24 at the release commit (*Runs*)
    * - Own checks (floorplan, scan shift, power-up, measure, pins)
      - PASS
      - PASS, with the instance count, macros and both proofs
+   * - Power on the workload (target)
+     - 63.7 mW, at most 70 (97.3 mW)
+     - 57.7 mW, at most 65 (90.9 mW)
    * - Setup slack at ss_100C_1v60
-     - 1.82 ns
-     - 0.42 ns
-   * - Hold slack
-     - 0.090 ns
-     - 0.090 ns
+     - 1.16 ns (1.82 ns)
+     - 0.47 ns (0.42 ns)
+   * - Hold slack at ff_n40C_1v95
+     - 0.098 ns (0.090 ns)
+     - 0.098 ns (0.090 ns)
+   * - Limiter loop stages at global routing (guard 0.3 ns)
+     -
+     - 0.48 and 0.41 ns (0.40 and 0.42 ns)
    * - Clock-pin slew at tt_025C_1v80, worst register
-     - 114 ps
-     - 127 ps
-   * - Power on the workload
-     - 97.3 mW
-     - 90.9 mW
+     - 109 ps (114 ps)
+     - 117 ps, at a new flop (127 ps)
+   * - ECO instances added or moved (limit 400)
+     -
+     - 325 added, 0 moved (352, 0)
    * - Equivalence
      - placed netlist with the RTL (CI); the sign-off command's equiv and
        rtl checks
      - patched RTL with the ECO's synthesis, and that with the final
        netlist (both decided); the sign-off command's equiv check
 
+The base's setup slack is 0.66 ns below release 1.1's. Release 1.1's 1.82 ns
+was what a setup repair to zero slack on estimated wires happened to leave;
+release 1.2 repairs to a margin of 0.5 ns, and its worst path is again the
+limiter's multiplier.
+
 Open items
 ----------
 
-Nothing stands in ``signoff/pending``. These remain, and neither is a
-sign-off check:
+Nothing stands in ``signoff/pending`` or ``tb/pending``. These remain, and
+none is a sign-off check:
 
 .. list-table::
    :header-rows: 1
@@ -122,11 +193,28 @@ sign-off check:
      - The base's clock tree step copies the clock gates. The two-step
        chain stands in and is decided.
    * - Hand-off SPEF against sign-off's extraction
-     - 8% more capacitance at ss_100C_1v60, 0.17 to 0.19 ns less setup
+     - 7% more capacitance at ss_100C_1v60, 0.14 to 0.18 ns less setup
        slack
      - The project's extractor counts via landing pads and the cells' own
        metal that sign-off's does not, and no setting leaves them out.
        *Integration notes* says which parasitics to time the chip with.
+   * - Mutant survivor 3
+     - survives in both revisions
+     - Holding the history banks' clock enable on changes only power; the
+       locked bench measures no power (*Testbench*).
+   * - The SRAMs' timing at the corners
+     - estimate
+     - The corner factors rest on the compiler's process ratio and the
+       kit's cells; the macros have no views at the corners.
+
+Release 1.1
+-----------
+
+Release 1.1 (commit 96d5470) signed both revisions off at 97.3 mW (base)
+and 90.9 mW (ECO), with setup slack 1.82 and 0.42 ns and hold slack
+0.090 ns (runs R12 to R13 and E14 to E15). It built the select leaves at
+the ECO's room with clkbuf_8, fed the ECO's scan enables from nets with
+slew to spare, and sized and buffered the ECO's loop to 0.25 ns.
 
 Release 1.0
 -----------

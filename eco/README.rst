@@ -106,15 +106,15 @@ takes the fill out and holds every placed cell, then:
    their neighbours, and lets the detailed placer put them on free sites
    while every other cell stays;
 #. hangs the new flops on the select gate's leaves whose drivers lie within
-   220 um, shared evenly (the base builds these leaves with clkbuf_8 for
-   them), drives their scan enables from four buffers of their own, each
+   220 um, shared evenly (the base splits these leaves until there are
+   five and builds them with clkbuf_16 for them), drives their scan enables from four buffers of their own, each
    fed from the enable net whose driver lies nearest among the nets with
    0.15 ns of slew to spare, and puts the flops in bit order into the
    chain link of the nearest select register;
 #. routes the touched nets globally, repairs only them and the new flops'
    scan enable nets, with the case analysis on ``scan_en`` lifted so that
-   the enable nets' slew is seen, sizes and buffers the loop's cells under
-   0.25 ns, and reports both stages;
+   the enable nets' slew is seen, sizes the loop's cells under 0.35 ns and
+   then buffers what sizing left, and reports both stages;
 #. routes on the tracks, mends antennas where the routed check finds them,
    fills and writes the database, DEF and netlists.
 
@@ -124,11 +124,12 @@ With ``ECO_STOP=groute`` it stops after the stage report and writes
 Results
 -------
 
-*Runs* (Re-planning the ECO's loop, and Headroom for the ECO in the base)
-records every attempt. On the base of R11, whose select leaves at the
-room are clkbuf_8, the committed stage (run E13) routes with no router
-violation and adds 352 instances, moves none and removes 87. The loop
-stages keep 0.40 and 0.42 ns at global routing at ss_100C_1v60, and the
-ECO revision gives SIGNOFF PASS with 0.42 ns of setup slack, 127 ps of
-clock-pin slew at the worst new flop at tt_025C_1v80 and no net over the
-slew limit.
+*Runs* (Re-planning the ECO's loop, Headroom for the ECO in the base, and
+Power at the SRAM clocks) records every attempt. On the base of R23, whose
+five select leaves at the room are clkbuf_16 and whose loop has 1.7 ns of
+headroom, the committed stage (run E23) routes with no router violation and
+adds 325 instances, moves none and removes 57. The loop stages keep 0.48
+and 0.41 ns at global routing at ss_100C_1v60, and the ECO revision gives
+SIGNOFF PASS with 0.47 ns of setup slack, 117 ps of clock-pin slew at the
+worst new flop at tt_025C_1v80 and no net over the slew limit. Release 1.1's
+stage (E13, on R11) added 352 instances and kept 0.40 and 0.42 ns.

@@ -329,8 +329,119 @@ area the standard-cell area without macros.
      - 0
      - 352 added, 0 moved, 87 removed
      - 560,988
+   * - R14 SRAM clocks gated, release 1.1 constraints, partial sign-off
+     - before a87e677
+     - GDS; power, slack, clocks, electrical
+     - 0.97
+     - 0.00
+     - 0.09
+     - 0
+     - not run
+     - not read
+     - not read
+   * - R15 SRAM derates per corner
+     - before 397b0bc
+     - clock tree step stopped: no select leaf at the ECO room
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - not kept
+   * - R16 stage register guided to the room; E16 its ECO
+     - before 397b0bc
+     - GDS; E16 stopped at global routing (865 loop buffers, stages -0.28 and -0.07 ns)
+     - 0.80 at the end of the flow
+     - 0.00
+     - 0.12
+     - 0
+     - not run
+     - 39,342
+     - not read
+   * - R17 loop headroom of 1.7 ns, partial sign-off; E17 its ECO
+     - before 397b0bc
+     - GDS; E17 to GDS (stages 0.49 and 0.31 ns)
+     - 0.76
+     - 0.00
+     - 0.095
+     - 0
+     - not run
+     - 39,342
+     - not read
+   * - R18 setup repairs at a 0.5 ns margin, partial sign-off; E18 its ECO
+     - before 397b0bc
+     - GDS; E18 clocks FAIL (207 ps at the new flops)
+     - 1.545
+     - 0.00
+     - 0.095
+     - 0
+     - not run
+     - 39,342
+     - not read
+   * - R19 clock gates not copied, in a copy of the project; E19 its ECO
+     - before 397b0bc
+     - GDS; E19 clocks FAIL (232 ps at the new flops)
+     - 1.69
+     - 0.00
+     - 0.091
+     - 0
+     - not run
+     - 39,342
+     - not read
+   * - R20 five select leaves, gates not copied; E20 its ECO
+     - before 397b0bc
+     - GDS; E20 405 instances (FAIL), 371 with sizing first (stage B 0.308 ns)
+     - 1.438
+     - 0.00
+     - 0.092
+     - 0
+     - not run
+     - 39,342
+     - not read
+   * - R21 leaves on clkbuf_16, gates not copied
+     - before 397b0bc
+     - GDS; not signed off (0.21 ns at the end of the flow)
+     - 0.21 at the end of the flow
+     - 0.00
+     - not read
+     - 0
+     - not run
+     - 39,342
+     - not read
+   * - R22 copied gates, five leaves on clkbuf_16, partial sign-off; E22 its ECO
+     - before 397b0bc, E22 before 418a344
+     - GDS; E22 at a loop margin of 0.35 ns: clocks, slack, electrical PASS
+     - 1.159; E22 0.472
+     - 0.00
+     - 0.098
+     - 0
+     - not run
+     - 39,342
+     - not read
+   * - R23 base, make signoff with --record from a clean checkout
+     - 418a344
+     - GDS, sign-off PASS (28 passed), own checks PASS
+     - 1.16
+     - 0.00
+     - 0.098
+     - 0
+     - 0
+     - 39,342
+     - 539,057
+   * - E23 ECO revision on R23, the same make signoff
+     - 418a344
+     - GDS of the ECO, sign-off PASS (29 passed), own checks and both proofs PASS
+     - 0.47
+     - 0.00
+     - 0.098
+     - 0
+     - 0
+     - 325 added, 0 moved, 57 removed
+     - 541,690
 
 Records: *Trial netlist* (T1 to T3), *First routed pass* (R1 layout), *First whole sign-off* (R1 and R2),
 *Closing the layout misses* (R3 and R4), *ECO on the routed base* (E1 and E2), *Sign-off from a clean
 checkout* (R5 to R7), *Re-planning the ECO's loop* (E3 to E8) and *Headroom for the ECO in the base*
-(E10 to E15, R11 to R13). R8 to R10, E8 and E9 are summed up in *Release notes*.
+(E10 to E15, R11 to R13) and *Power at the SRAM clocks* (R14 to R24, E16 to E24). R8 to R10, E8 and E9
+are summed up in *Release notes*.
