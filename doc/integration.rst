@@ -511,13 +511,13 @@ Sign-off
      - Project checks
      - Equivalence
    * - Base
-     - SIGNOFF PASS (R23 with --record, 28 passed); release run R24 at the release commit (*Runs*)
+     - SIGNOFF PASS (R23 with --record, 28 passed); SIGNOFF PASS (R24 with --release, 29 passed); SIGNOFF PASS (R25, make signoff at the release commit, 29 passed)
      - Every own check passed (floorplan, scan shift of all eight chains,
        power-up, measure, pin order), run R23
      - The sign-off command's equiv and rtl checks; the placed netlist
        proved against the RTL in CI
    * - ECO
-     - SIGNOFF PASS (E23 with --record, 29 passed); release run E24 at the release commit (*Runs*)
+     - SIGNOFF PASS (E23 with --record, 29 passed); SIGNOFF PASS (E24 with --release, 30 passed); SIGNOFF PASS (E25, make signoff at the release commit, 30 passed)
      - Every own check passed (instance count 325 added and 0 moved,
        macros, floorplan, pin order, scan shift, power-up, measure), run E23
      - The sign-off command's equiv check; the patched RTL proved against

@@ -380,7 +380,7 @@ Each macro's port 0 clock comes from its own clock gate (*Cocoa-EXC
 specification*, *Memories and their clear*). Before global placement the
 placement step finds each gate as the driver of its macro's ``clk0`` and
 puts it at the east end of the row that holds the pin, against the macro's
-halo, 2.3 to 2.8 um from the pin, where it stays while the other cells
+halo, 2.3 to 3.7 um from the pin (R23), where it stays while the other cells
 spread; the legalizer may then move it by a few sites. The gate's output
 net is therefore a few micrometres long, and the gate's enable register,
 which the placer draws to it, sits in the gap or at the row's west end.
@@ -467,11 +467,13 @@ The cells' power comes from the workload's activity.
      - Limit
      - Measured
    * - Power of cells and macros
-     - None
-     - 96.5 mW, of which 74 mW for the SRAMs (run R5)
+     - At most 70 mW (base) and 65 mW (ECO) since release 1.2
+     - 63.7 mW, of which 41.6 mW for the SRAMs (run R23); 57.7 mW for the
+       ECO revision (E23); 96.5 mW, 74 mW for the SRAMs, before their
+       clocks were gated (run R5)
    * - Drop on ``VDD`` and ``VSS``
      - 54 mV each
-     - 0.85 mV on the worse rail (run R5)
+     - 0.47 mV on the worse rail (runs R23 and E23)
 
 Clocks
 ------

@@ -6,10 +6,13 @@ as release 1.1, with the same function, pins, bench and limits and an
 outline 3.2 um wider, at 63.7 mW (base) and 57.7 mW (ECO) on the workload,
 where release 1.1 took 97.3 and 90.9 mW. Both come from commit 418a344,
 built from a clean checkout by ``make signoff`` with ``--record`` (runs R23
-and E23), and both are judged by ``signoff run --release`` at the release
-commit (runs R24 and E24), which adds to 418a344 that run's record, the
-pictures, documents, the power breakdown script and the ``macro-paths``
-target, none of which the build or the sign-off reads.
+and E23). The release is commit 35193d7, which adds to 418a344 that run's
+record, the pictures, documents, the power breakdown script and the
+``macro-paths`` target, none of which the build or the sign-off reads. Both
+revisions pass ``signoff run --release`` at 35193d7 (runs R24 and E24), and
+one clean-checkout ``make signoff`` at 35193d7 gives SIGNOFF PASS on both,
+with every own check and both proof steps, each within the record (runs R25
+and E25, 29 and 30 passed).
 
 Revisions
 ---------
@@ -23,12 +26,12 @@ Revisions
      - Runs
    * - Base
      - ``y = sat16(((f + n) * T[idx] + 2^14) >> 15)``
-     - SIGNOFF PASS (R23 with --record, 28 passed); release run R24 at the release commit (*Runs*)
-     - R23 (``make signoff`` with ``--record``), R24 (``--release``)
+     - SIGNOFF PASS (R23 with --record, 28 passed); SIGNOFF PASS (R24 with --release, 29 passed); SIGNOFF PASS (R25, make signoff at the release commit, 29 passed)
+     - R23 (``make signoff`` with ``--record``), R24 (``--release``), R25 (``make signoff`` at 35193d7)
    * - ECO
      - ``y = sat16(f + ((n * T[idx] + 2^14) >> 15))``
-     - SIGNOFF PASS (E23 with --record, 29 passed); release run E24 at the release commit (*Runs*)
-     - E23 (``make signoff`` with ``--record``), E24 (``--release``)
+     - SIGNOFF PASS (E23 with --record, 29 passed); SIGNOFF PASS (E24 with --release, 30 passed); SIGNOFF PASS (E25, make signoff at the release commit, 30 passed)
+     - E23 (``make signoff`` with ``--record``), E24 (``--release``), E25 (``make signoff`` at 35193d7)
 
 The ECO is the patch ``eco/power_limiter.patch`` on the base's RTL, and its
 layout is the base's final database with the patch's logic placed and routed
@@ -142,8 +145,8 @@ from the synthesized cell area.
      - Base, run R23 (release 1.1, R12)
      - ECO, run E23 (release 1.1, E14)
    * - Verdict of the sign-off command
-     - SIGNOFF PASS (R23 with --record, 28 passed); release run R24 at the release commit (*Runs*)
-     - SIGNOFF PASS (E23 with --record, 29 passed); release run E24 at the release commit (*Runs*)
+     - SIGNOFF PASS (R23 with --record, 28 passed); SIGNOFF PASS (R24 with --release, 29 passed); SIGNOFF PASS (R25, make signoff at the release commit, 29 passed)
+     - SIGNOFF PASS (E23 with --record, 29 passed); SIGNOFF PASS (E24 with --release, 30 passed); SIGNOFF PASS (E25, make signoff at the release commit, 30 passed)
    * - Own checks (floorplan, scan shift, power-up, measure, pins)
      - PASS
      - PASS, with the instance count, macros and both proofs

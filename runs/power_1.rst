@@ -5,7 +5,7 @@ Release 1.1 signs both revisions off at 97.3 mW (base, R12) and 90.9 mW (ECO,
 E14) on the workload. Release 1.2 brings them to 70 and 65 mW at most with the
 same function, outline, bench and limits. Runs R14 to R22 and E16 to E22 build
 the base and the ECO with the SRAMs' clocks gated and the SRAMs derated per
-corner, and R23 to R24 and E23 to E24 sign both off for release 1.2. Power
+corner, and R23 to R25 and E23 to E25 sign both off for release 1.2. Power
 is sign-off's figure on the workload run (``--only power``), and the table of
 parts is ``python3 scripts/power_breakdown.py RUN_FOLDER``, which adds up the
 sign-off run's instance table and fails if the parts miss the run's total by
@@ -337,3 +337,39 @@ By part, from ``scripts/power_breakdown.py`` on each run's instance table:
 The ECO's combinational power is 5.6 mW lower than the base's. Its
 multiplier takes the noise alone where the base's takes the feedback kick
 plus the noise; the cause was not traced further.
+
+R24 and E24: the release runs
+-----------------------------
+
+``signoff run --release`` at 35193d7, on R23's and E23's layouts in the same
+checkout (35193d7 changes no input of the build), one after the other, in 69
+minutes together:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cocoa_exc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cocoa_exc_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Every figure equals R23's and E23's: 63.67 and 57.75 mW, setup 1.159 and
+0.472 ns, hold 0.098 ns, clock slew 109 and 117 ps.
+
+R25 and E25: make signoff at the release commit
+-----------------------------------------------
+
+``make signoff`` at 35193d7 in a fresh clone with an empty build folder and
+an empty HOME, without ``--record``, so that the record check compares both
+revisions with R23's and E23's record, in 73 minutes. The base's DEF is
+R23's byte for byte.
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cocoa_exc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    signoff: own checks check-floorplan scan-sim xcheck measure pins-check, status 0
+    SIGNOFF PASS cocoa_exc_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    eco-own-checks: eco-count eco-check-macros eco-check-floorplan eco-pins-check eco-scan-sim eco-xcheck eco-measure, status 0
+    signoff: base and ECO revisions, status 0
+
+Both ECO proof steps were decided (EQUIVALENT).

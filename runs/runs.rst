@@ -439,9 +439,49 @@ area the standard-cell area without macros.
      - 0
      - 325 added, 0 moved, 57 removed
      - 541,690
+   * - R24 signoff run --release on R23's layout
+     - 35193d7
+     - sign-off PASS (29 passed, record within 2%)
+     - 1.16
+     - 0.00
+     - 0.098
+     - 0
+     - 0
+     - 39,342
+     - 539,057
+   * - E24 signoff run --release on E23's layout
+     - 35193d7
+     - sign-off PASS (30 passed, record within 2%)
+     - 0.47
+     - 0.00
+     - 0.098
+     - 0
+     - 0
+     - 325 added, 0 moved, 57 removed
+     - 541,690
+   * - R25 base, make signoff from a clean checkout at the release commit
+     - 35193d7
+     - GDS, sign-off PASS (29 passed, record within 2%), own checks PASS
+     - 1.16
+     - 0.00
+     - 0.098
+     - 0
+     - 0
+     - 39,342
+     - 539,057
+   * - E25 ECO revision on R25, the same make signoff
+     - 35193d7
+     - GDS of the ECO, sign-off PASS (30 passed, record within 2%), own checks and both proofs PASS
+     - 0.47
+     - 0.00
+     - 0.098
+     - 0
+     - 0
+     - 325 added, 0 moved, 57 removed
+     - 541,690
 
 Records: *Trial netlist* (T1 to T3), *First routed pass* (R1 layout), *First whole sign-off* (R1 and R2),
 *Closing the layout misses* (R3 and R4), *ECO on the routed base* (E1 and E2), *Sign-off from a clean
 checkout* (R5 to R7), *Re-planning the ECO's loop* (E3 to E8) and *Headroom for the ECO in the base*
-(E10 to E15, R11 to R13) and *Power at the SRAM clocks* (R14 to R24, E16 to E24). R8 to R10, E8 and E9
+(E10 to E15, R11 to R13) and *Power at the SRAM clocks* (R14 to R25, E16 to E25). R8 to R10, E8 and E9
 are summed up in *Release notes*.
