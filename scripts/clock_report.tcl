@@ -4,7 +4,9 @@
 # routes each stopped it with "clock_report: FAIL" and exit 1. Copies of the final database with the bunch_clk
 # port renamed, or with the hclk root's input cut, failed in the constraints' own register search. With the
 # hclk root's input cut after the constraints were read, it printed "FAIL hclk reaches no register", and with
-# a clock added that the layout lacks, "FAIL no clock scan_clk in the layout or its constraints".
+# a clock added that the layout lacks, "FAIL no clock scan_clk in the layout or its constraints". On a layout
+# of release 1.2's clock tree step, which has no trunk, it printed "FAIL no clk_trunk_* cell on the bunch_clk
+# tree" (run K29).
 
 source flow/settings.tcl
 
@@ -19,6 +21,10 @@ set report_file $::env(CLOCK_REPORT_OUT)
 set clocks {bunch_clk hclk}
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 set bin_width 500.0
+# The bunch clock's trunk cells, as the clock tree step names them
+set trunk_clock bunch_clk
+set trunk_pattern clk_trunk_*
+set trunk_root clk_trunk_root
 
 # Ports whose budgets count from each clock
 # hresetn is left out, because it reaches every fabric register.
@@ -111,7 +117,7 @@ proc center_x {inst} {
 # Each register keeps the cells on its way from the pin. Only rising edges are followed, so an inverter, or a
 # load that is no buffer, clock gate, register, SRAM, diode or antenna load, stops the report.
 proc walk {net path} {
-    global block clock_gate_pattern sinks macro_pins tree_cells antenna_loads
+    global block clock_gate_pattern sinks macro_pins macro_paths tree_cells antenna_loads
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
@@ -120,6 +126,7 @@ proc walk {net path} {
         set pin_name [[$iterm getMTerm] getName]
         if {[$master isBlock]} {
             lappend macro_pins "[timing_name $inst]/$pin_name"
+            dict set macro_paths [timing_name $inst] $path
             continue
         }
         if {[string match $clock_gate_pattern $master_name]} {
@@ -172,6 +179,7 @@ foreach clock $clocks {
     # Find the sinks
     set sinks {}
     set macro_pins {}
+    set macro_paths {}
     set tree_cells {}
     set antenna_loads 0
     set bterm [$block findBTerm $clock]
@@ -243,6 +251,63 @@ foreach clock $clocks {
         lassign [summary [lmap pin $macro_pins { latency $pin }]] macro_low macro_mean macro_high
         lappend report [format "SRAM clock pins    %6d  min %.3f  mean %.3f  max %.3f" \
             [llength $macro_pins] $macro_low $macro_mean $macro_high]
+    }
+
+    # Groups of the trunk
+    # A register, or an SRAM behind its gate, is in the east group if its clock passes a trunk buffer after
+    # the root, and in the west group if it takes the clock from the root's net. Paths between the groups are
+    # timed at this corner, setup and hold, from every register of one group to every register or SRAM of the
+    # other.
+    set group_cells [dict create west {} east {}]
+    set group_values [dict create west {} east {}]
+    set trunk_seen 0
+    foreach {name path kind} [concat [concat {*}[lmap {n p} $sinks { list $n [dict get $p path] register }]] \
+            [concat {*}[lmap {n p} $macro_paths { list $n $p sram }]]] {
+        set group west
+        foreach step $path {
+            set cell [file dirname [lindex $step 0]]
+            if {[string match $trunk_pattern $cell]} {
+                set trunk_seen 1
+                if {$cell ne $trunk_root} { set group east }
+            }
+        }
+        dict lappend group_cells $group $name
+        if {$kind eq "register"} { dict lappend group_values $group [latency [dict get $sinks $name pin]] }
+    }
+    if {$clock eq $trunk_clock} {
+        if {!$trunk_seen} { fail "no $trunk_pattern cell on the $clock tree" }
+        lappend report "" "Groups of the trunk" "" \
+            "  group  registers and SRAMs    min   mean    max  spread"
+        foreach group {west east} {
+            if {![llength [dict get $group_values $group]]} { fail "no register of $clock in the $group group" }
+            lassign [summary [dict get $group_values $group]] group_low group_mean group_high
+            lappend report [format "  %-5s  %9d  %9d  %.3f  %.3f  %.3f  %.3f" $group \
+                [llength [dict get $group_values $group]] \
+                [expr {[llength [dict get $group_cells $group]] - [llength [dict get $group_values $group]]}] \
+                $group_low $group_mean $group_high [expr {$group_high - $group_low}]]
+            dict set group_means $group $group_mean
+        }
+        lappend report [format "  east mean less west mean: %.3f ns" \
+            [expr {[dict get $group_means east] - [dict get $group_means west]}]]
+        lappend report "" "Paths between the groups at $corner, worst slack (ns) and its endpoint" ""
+        foreach {from to} {west east east west} {
+            foreach {side label} {max setup min hold} {
+                set ends [find_timing_paths -from [get_cells [dict get $group_cells $from]] \
+                    -to [get_cells [dict get $group_cells $to]] -path_delay $side -group_path_count 1 \
+                    -endpoint_path_count 1]
+                if {![llength $ends]} {
+                    lappend report [format "  %s to %s  %-5s  no path" $from $to $label]
+                    continue
+                }
+                set worst ""
+                foreach end $ends {
+                    if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} { set worst $end }
+                }
+                lappend report [format "  %s to %s  %-5s  %7.3f  %s" $from $to $label [get_property $worst slack] \
+                    [get_full_name [get_property $worst endpoint]]]
+                puts [format "clock_report: %s to %s %s slack %.3f ns" $from $to $label [get_property $worst slack]]
+            }
+        }
     }
 
     # Latency along the strip
