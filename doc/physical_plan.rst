@@ -478,68 +478,240 @@ The cells' power comes from the workload's activity.
 Clocks
 ------
 
-``bunch_clk`` enters at the middle of the west edge, and the tree builder
-builds its whole tree from that pin. No buffer is placed by hand. The root
-buffer stands 100 um east of the pin, and one more buffer carries the clock
-east along the middle of the strip to x 1,176 um, where the tree first
-branches. The branches spread from there over the whole strip, west to the
-fabric end and east through the channel to the SRAMs' clock gates, with
-their last buffers at x 4,376 um. Every register hangs 8 or 9 cells from the
-pin, with at most one clock gate on the way, and its leaf driver stands
-within a few micrometres of it. Each SRAM's port 0 is clocked through its own
-gate beside the pin, whose clock input is a sink of the same tree, and port
-1's clock is tied low. In release 1.1 both SRAM clock pins were sinks at the
-macros' far edges, out to x 5,031 um, and the tree was 12 to 14 cells deep.
-``hclk`` has a small tree of its own at the fabric end, with two cells from
-the pin to every register. The two clocks are asynchronous, and only the
+``bunch_clk`` enters at the middle of the west edge, and its tree is
+designed from where its sinks are. The clock tree step
+(``flow/cts.tcl``) finds the pin, the sinks, the clock gates and the ECO
+room's select leaves by query, places and connects the trunk, and hands
+each regional tree to the tree builder from its tap; its numbers are the
+floorplan's or settings of ``flow/corners.tcl`` whose comments give their
+source. ``hclk`` has a small tree of its own at the fabric end, built from
+its pin by the tree builder. The two clocks are asynchronous, and only the
 register bridge crosses between them.
 
-The figures below are from the layout of run R23 (the report ran on the same
-DEF, byte for byte), as the clock report gives them for each corner (``make
-clock-report``, which writes ``build/clock_report/CORNER.rpt``). A latency is
-taken midway between the early and the late arrival under the 5% derates,
-with the port's driving cell, as the port budgets take it, and x counts from
-the west core edge.
+Where the sinks are
+~~~~~~~~~~~~~~~~~~~
 
-Insertion along the tree
-~~~~~~~~~~~~~~~~~~~~~~~~
+Of the 6,225 registers on ``bunch_clk``, 5,314 lie in the west cluster
+between x 500 and 1,500 um and 260 more west of x 2,090 um, 651 lie
+between x 2,090 um and the macros' east end, and the eight SRAMs are
+clocked through their own gates at their port 0 clock pins, at x 2,145 to
+4,376 um. x 2,090 um is the macros' west edge (2,150 um) less 60 um, so
+that the registers beside the first macros join the SRAM gates' trees.
+6,146 of the registers sit behind one of the 158 clock gates that the
+netlist has.
 
-The insertion delay of ``bunch_clk`` is the sum of three parts: from the pin
-to the root buffer's output, through the trunk and branch levels to the leaf
-driver, and the leaf wire to the register.
+Root, drive and trunk
+~~~~~~~~~~~~~~~~~~~~~
+
+The constraints, and sign-off's locked limits, take a
+``sky130_fd_sc_hd__buf_2`` driving every input pin, the clock pins
+included, and every figure below includes it. This is an interface term
+of the block (*Cocoa-EXC integration notes*, *Clocks and port timing*):
+the chip's clock tree drives ``bunch_clk`` and ``hclk`` with at least that
+cell's strength.
+
+The root buffer, a ``clkbuf_16``, stands at the pin, inside the core's
+west edge. The trunk runs east from it at the pin's height (y 580.7 um),
+on met3, the horizontal one of the two clock layers, under the non-default
+rule ``clock_trunk``: default width and three times the spacing. Its
+buffers are ``clkbuf_16``, at most 1,300 um apart: at ss_100C_1v60 a
+``clkbuf_16`` drives 1,000 um of met3 and a few loads in 0.3 to 0.35 ns
+once routed, with the wire's resistance no part of that (about 10 ps
+over 1,000 um), so the spacing is set by the loads' capacitance and the
+slew at the next buffer. The trunk buffers stand at x 10, 1,010, 2,274
+and 3,423 um.
+
+Taps
+~~~~
+
+Each tap stands on the trunk at its group's centre of gravity in x,
+weighted by the registers behind each sink. The tree builder builds the
+regional tree from a tap's buffer, and where the tap has no stage of its
+own, the trunk then drives the tree's first level directly and the tap's
+buffer is taken out, which saves about 0.25 ns.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of the way, mean over the registers
+   * - Tap
+     - Group
+     - Sinks, registers behind them
+     - Tap at x
+     - Stages at the tap
+   * - West
+     - Everything west of x 2,090 um: the fabric end, the west cluster and
+       the noise scaler between the cluster and the macros
+     - 336, 5,574
+     - 1,006 um, on the root's net
+     - None
+   * - East 1
+     - x 2,090 to 2,890 um: bank 0, the mask SRAM, the history's write
+       stage
+     - 98, 357
+     - 2,267 um
+     - One
+   * - East 2
+     - x 2,890 to 3,690 um: banks 1, 2, 4 and 5 and the capture registers
+     - 21, 300
+     - 3,420 um
+     - None
+   * - East 3
+     - East of x 3,690 um: the gates of banks 3 and 6
+     - 2, 2
+     - 4,379 um
+     - One
+
+The registers between the cluster and the macros (x 1,500 to 2,090 um, 88
+of them) take the west tap, because the noise scaler's gates, which clock
+most of them, also clock registers in the cluster. East of x 2,090 um the
+strip is cut into bands of 800 um, about one macro column (the columns are
+743 um apart), each with a tap, so that each regional tree stays within its
+band: one east tap reached the gates at x 4,376 um through five levels, 0.8
+to 1.0 ns after the west group. East 2 holds the capture registers, whose
+gates sit a level deeper than the rest of the east, so east 1 and east 3
+keep their tap buffers as one stage each to meet it.
+
+Balanced, with a planned offset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The groups are balanced within about 0.2 ns, with the east groups planned
+to run at most that much after the west: sign-off holds every port
+register within 0.5 ns of the port registers' mean, and the read issue
+registers of the history banks, which the north ports reach, lie in the
+east groups. With no stage at any tap the east ran 0.8 ns after the west
+and failed that limit (run R26). Every path between the groups is timed
+at every corner by the timer in every stage; the clock report gives the
+worst of each kind (``make clock-report``, layout of R28):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Setup at ss_100C_1v60
+     - Hold at ss_100C_1v60
+     - Setup at ff_n40C_1v95
+     - Hold at ff_n40C_1v95
+   * - West to east
+     - 2.508 ns
+     - 0.578 ns
+     - 9.003 ns
+     - 0.084 ns
+   * - East to west
+     - 1.387 ns
+     - 0.721 ns
+     - 4.790 ns
+     - 0.196 ns
+
+Clock gates
+~~~~~~~~~~~
+
+A clock gate is placed for its own registers: the step moves each gate to
+the centre of the registers that it clocks, and where those registers
+spread over more than 300 um it copies the gate, each copy fed from the
+same clock, enable and test enable and placed at the centre of its share.
+That makes 119 copies, 277 gates in all, from five gates that clocked
+registers over 1,000 to 1,900 um of the strip and the delay line's gate of
+840 registers. The tree builder's own copies are not used: in release 1.2
+they made 475 copies, clocked in every clock at 1.28 mW, and a tree without
+any copies left the gates a whole tree above their registers, so that the
+reset's way into the noise scaler's entry gate lost 1 to 2 ns (runs R19 to
+R21). The SRAMs' gates stay at their clock pins and drive them directly.
+The ECO's stage register ``sel_q`` keeps a copy of the select gate of its
+own, whose leaves are the ECO's (*Headroom for the ECO*).
+
+The trees behind the gates are built first, from ``clkbuf_4`` and
+``clkbuf_8``, and held; the trees from the taps and the ``hclk`` pin are
+built next, and the tree builder balances them against the gates' built
+insertion delays. Where the builder starts a gate's tree with a root
+buffer that drives at most four buffers, the step removes it and the gate
+drives them. The trees' nets below the trunk take the tree builder's own
+rule on its upper levels.
+
+Insertion, planned and built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan below was worked out from the kit's Liberty at ss_100C_1v60
+before the build, for the mean register of the west cluster, with the
+midway latency that the clock report gives (5% derates); the built figures
+are the clock report's on the layout of R28.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Planned
+     - Built (R28)
+   * - Pin to the root buffer's input, buf_2 into clkbuf_16
+     - 0.15 ns
+     - 0.14 ns
+   * - Root buffer with 1,000 um of trunk to the west tap
+     - 0.45 ns
+     - 0.52 ns
+   * - Tap to the gates, three levels of 0.3 ns
+     - 0.9 ns
+     - 1.4 to 1.7 ns, three to four levels
+   * - Gate
+     - 0.35 ns
+     - 0.3 to 0.45 ns
+   * - Gated tree, two levels of 0.3 ns
+     - 0.6 ns
+     - 0.5 to 0.8 ns
+   * - Mean insertion delay at ss
+     - 2.45 ns
+     - 3.27 ns
+
+The difference is in the levels between the tap and the gates, where the
+tree builder, balancing every register to the deepest gated tree, gives
+most registers one level more than the plan and stretches the first
+levels' wires over 300 to 500 um, and in the gated trees' smaller cells.
+
+Figures of the built tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``make clock-report`` on the layout of R28. A latency is taken midway
+between the early and the late arrival under the 5% derates, with the
+port's driving cell, as the port budgets take it, and x counts from the
+west core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - Pin to the root buffer's output, x 99 um
-     - 0.90 ns
-     - 0.49 ns
-     - 0.32 ns
-   * - Trunk and branches to the leaf driver's output
-     - 3.42 ns
-     - 1.84 ns
-     - 1.21 ns
-   * - Leaf wire to the register
-     - 0.00 ns
-     - 0.00 ns
-     - 0.00 ns
-   * - Insertion delay, mean over 6,225 registers
-     - 4.31 ns
-     - 2.33 ns
-     - 1.53 ns
-   * - Spread over every register, latest minus earliest
-     - 0.30 ns
-     - 0.18 ns
+   * - Mean insertion delay, 6,225 registers
+     - 3.27 ns
+     - 1.78 ns
+     - 1.18 ns
+   * - West group mean and spread, 5,574 registers
+     - 3.25 and 0.34 ns
+     - 1.77 and 0.18 ns
+     - 1.17 and 0.13 ns
+   * - East groups mean and spread, 651 registers and 8 SRAM pins
+     - 3.44 and 0.40 ns
+     - 1.91 and 0.23 ns
+     - 1.28 and 0.16 ns
+   * - East mean less west mean
+     - 0.19 ns
      - 0.14 ns
-
-Because the tree is balanced from the pin, the insertion is flat along the
-strip. The means of 500 um bins lie within 0.08 ns of each other at the slow
-corner, and the SRAMs' clock pins, behind their gates, within 0.03 ns of the
-registers' mean.
+     - 0.11 ns
+   * - Spread over every register, latest minus earliest
+     - 0.57 ns
+     - 0.35 ns
+     - 0.25 ns
+   * - SRAM clock pins, min to max
+     - 3.28 to 3.77 ns
+     - 1.81 to 2.12 ns
+     - 1.21 to 1.43 ns
+   * - Port registers, farthest from the mean
+     - 0.07 ns
+     - 0.04 ns
+     - 0.03 ns
+   * - Cells from the pin to a register
+     - 6 to 8
+     -
+     -
 
 .. list-table::
    :header-rows: 1
@@ -547,55 +719,40 @@ registers' mean.
    * - x (um)
      - Registers
      - ss_100C_1v60, min, mean and max
-     - tt_025C_1v80, mean
-     - ff_n40C_1v95, mean
    * - 0 to 500
      - 161
-     - 4.15, 4.25, 4.40 ns
-     - 2.29 ns
-     - 1.49 ns
+     - 3.07, 3.24, 3.35 ns
    * - 500 to 1,000
-     - 2,586
-     - 4.14, 4.32, 4.42 ns
-     - 2.33 ns
-     - 1.53 ns
+     - 2,588
+     - 3.11, 3.25, 3.40 ns
    * - 1,000 to 1,500
-     - 2,728
-     - 4.15, 4.32, 4.44 ns
-     - 2.33 ns
-     - 1.53 ns
+     - 2,726
+     - 3.12, 3.25, 3.41 ns
    * - 1,500 to 2,000
      - 88
-     - 4.18, 4.28, 4.38 ns
-     - 2.32 ns
-     - 1.52 ns
+     - 3.14, 3.25, 3.31 ns
    * - 2,000 to 2,500
      - 364
-     - 4.22, 4.33, 4.39 ns
-     - 2.36 ns
-     - 1.55 ns
+     - 3.22, 3.33, 3.42 ns
    * - 2,500 to 3,000
      - 3
-     - 4.28, 4.30, 4.31 ns
-     - 2.36 ns
-     - 1.56 ns
+     - 3.54, 3.56, 3.60 ns
    * - 3,000 to 3,500
      - 246
-     - 4.19, 4.30, 4.42 ns
-     - 2.35 ns
-     - 1.55 ns
+     - 3.51, 3.57, 3.64 ns
    * - 3,500 to 4,000
      - 49
-     - 4.21, 4.29, 4.33 ns
-     - 2.34 ns
-     - 1.54 ns
-   * - SRAM clock pins (port 0), at their gates
-     - 8 pins
-     - 4.25, 4.34, 4.50 ns
-     - 2.36 ns
-     - 1.55 ns
+     - 3.52, 3.56, 3.58 ns
 
 No register lies east of x 4,000 um, where only the SRAMs are clocked.
+Release 1.2's tree, built by the tree builder from the pin, had a mean
+insertion of 4.31 ns at ss, 0.30 ns of spread and 8 or 9 cells from the
+pin (R23).
+
+Against the targets of release 1.3, the mean insertion (3.27 ns against
+3.0 ns) and the spread (0.57 ns over all and 0.34 and 0.40 ns within the
+groups, against 0.30 ns) are missed; *Runs* (*The bunch clock as a
+designed trunk*) gives the attempts.
 
 Both clocks
 ~~~~~~~~~~~
@@ -609,24 +766,19 @@ Both clocks
    * - Registers
      - 6,225
      - 104
-   * - Cells from the pin to a register
-     - 8 or 9
-     - 2
    * - Mean insertion delay at ss, tt and ff
-     - 4.31, 2.33 and 1.53 ns
-     - 0.95, 0.52 and 0.35 ns
+     - 3.27, 1.78 and 1.18 ns
+     - 1.39, 0.75 and 0.50 ns
    * - Spread over every register at ss, tt and ff
-     - 0.30, 0.18 and 0.14 ns
-     - 0.06, 0.03 and 0.02 ns
-   * - Port registers, farthest from the mean at ss, tt and ff
-     - 0.08, 0.04 and 0.03 ns (limit 0.5 ns)
-     - 0.04, 0.01 and 0.01 ns (limit 0.6 ns)
+     - 0.57, 0.35 and 0.25 ns
+     - 0.03, 0.03 and 0.02 ns
 
 The port registers are the 46 north input and 29 south output registers on
 ``bunch_clk``, and the 82 registers on ``hclk`` that the AHB-Lite inputs
 reach or that drive its outputs. The report measures no slew, which the
-sign-off run judges. Release 1.1's tree (R12) had a mean insertion of
-4.99 ns at ss with 0.34 ns of spread.
+sign-off run judges. ``hclk``'s tree is now built, like the regional
+trees, after the trees behind its gates, four to six cells deep; release
+1.2's was two cells and 0.95 ns at ss.
 
 Headroom for the ECO
 ~~~~~~~~~~~~~~~~~~~~
