@@ -14,5 +14,5 @@ cleaning. Its documents are these:
   block, and how the two revisions differ.
 - *Design review*, the faults found in the plan, their fixes and the tests
   that cover them.
-- *Release notes*, what release 1.2 delivers for each revision, its runs,
-  its views, what changed from 1.1 and what is open.
+- *Release notes*, what release 1.3 delivers for each revision, its runs,
+  its views, what changed from 1.2 and what is open.

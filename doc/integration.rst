@@ -85,9 +85,10 @@ carry their antenna figures.
 
 Each Liberty file comes from a session that has only its own corner loaded,
 so the fast view carries the fast corner's clock-to-output. For
-``drive_kick[0]`` it is 5.02 ns at ss_100C_1v60, 2.67 ns at tt_025C_1v80
-and 1.73 ns at ff_n40C_1v95 on the base revision of run R23, and 5.02, 2.67
-and 1.74 ns on its ECO revision (run E23). The view is timed with its corner's
+``drive_kick[0]`` it is 4.12 ns at ss_100C_1v60, 2.19 ns at tt_025C_1v80
+and 1.43 ns at ff_n40C_1v95 at the first entry of its table (the least
+clock slew and load) in the base's views of run R29; it carries the clock
+tree's insertion, which release 1.3 lowers. The view is timed with its corner's
 extracted parasitics and the functional constraints, with ``test_mode`` and
 ``scan_en`` at 0, and without the constraints' port driving cell, which
 would otherwise be counted into every arc. Its clock insertion delay is
@@ -101,7 +102,8 @@ again with its own extractor, from the same rules files and cut
 resistances, and times with that result. The project's files carry more
 capacitance, as ``make parasitics-compare`` and ``make
 eco-parasitics-compare`` show on the final layouts of runs R23 and E23
-(measured in the same checkout after those runs).
+of release 1.2 (measured in the same checkout after those runs; not
+measured again on release 1.3's layouts).
 Capacitance is summed over every signal and clock net, and the slack is the
 worst in functional mode at the corner.
 
@@ -251,11 +253,11 @@ own budget must leave room for the block's share.
    * - Supply
      - 1.80 V typical
    * - Drop inside the block, per rail
-     - At most 54 mV, and 0.47 mV on the worse rail (both revisions, runs
-       R23 and E23)
+     - At most 54 mV, and 0.47 and 0.48 mV on the worse rail (runs R29 and
+       E29)
    * - Power, cells and macros
-     - 63.7 mW on the workload's activity for the base (run R23) and
-       57.7 mW for the ECO revision (run E23), 41.6 mW of each for the
+     - 62.9 mW on the workload's activity for the base (run R29) and
+       57.0 mW for the ECO revision (run E29), 41.6 mW of each for the
        SRAMs, of which 40 mW is the 5 mW per SRAM taken for them
    * - Strap pitch and positions
      - In the LEF
@@ -282,16 +284,25 @@ Clocks and port timing
 
 In scan shift both clocks run at 20 MHz. Both clocks must run during every
 reset. Each clock has a tree of its own, built from its pin
-(*Cocoa-EXC physical plan*, section *Clocks*).
+(*Cocoa-EXC physical plan*, section *Clocks*): ``bunch_clk`` as a trunk
+along the strip with a tap for each group of sinks, ``hclk`` as a small
+tree at the fabric end.
+
+Every input pin, the clock pins included, is characterized and timed with a
+``sky130_fd_sc_hd__buf_2`` driving it, and every insertion delay below
+includes that cell's delay into the root buffer at the pin. This is an
+interface term: drive ``bunch_clk`` and ``hclk`` with at least that
+strength, or time the chip with the weaker driver in place.
 
 The insertion delay below is the mean latency over every register of the
 clock, and the spread runs from the earliest register to the latest. The
 figures are from the clock report on each revision's final layout of runs
-R23 and E23 (``make clock-report`` and ``make eco-clock-report``, run on
-DEFs equal to theirs byte for byte), with the
-port's driving cell (``sky130_fd_sc_hd__buf_2``) as the port budgets take
-it. The Liberty views take an ideal edge at the pin, which gives the lower
-insertion in the last rows.
+R29 and E29 (``make clock-report`` and ``make eco-clock-report``, run on
+DEFs equal to theirs byte for byte), with the buf_2 at the pin. The east
+groups of ``bunch_clk`` (the registers and SRAMs east of x 2,090 um) are
+clocked about 0.2 ns after the west group at ss, 0.14 at tt and 0.11 at ff,
+as the plan has it. The Liberty views take an ideal edge at the pin, which
+gives the lower insertion in the last rows.
 
 .. list-table::
    :header-rows: 1
@@ -303,45 +314,54 @@ insertion in the last rows.
      - ff_n40C_1v95
    * - ``bunch_clk`` insertion delay
      - Base
-     - 4.31 ns
-     - 2.33 ns
-     - 1.53 ns
+     - 3.27 ns
+     - 1.78 ns
+     - 1.18 ns
    * - ``bunch_clk`` insertion delay
      - ECO
-     - 4.33 ns
-     - 2.34 ns
-     - 1.53 ns
+     - 3.27 ns
+     - 1.79 ns
+     - 1.18 ns
    * - ``bunch_clk`` spread
      - Base
-     - 0.30 ns
-     - 0.18 ns
-     - 0.14 ns
+     - 0.57 ns
+     - 0.35 ns
+     - 0.25 ns
    * - ``bunch_clk`` spread
      - ECO
-     - 0.30 ns
-     - 0.18 ns
-     - 0.13 ns
+     - 0.56 ns
+     - 0.35 ns
+     - 0.25 ns
+   * - ``bunch_clk`` at the SRAM clock pins, min to max
+     - Both
+     - 3.28 to 3.77 ns
+     - 1.81 to 2.12 ns
+     - 1.21 to 1.43 ns
    * - ``hclk`` insertion delay and spread
      - Both
-     - 0.95 and 0.06 ns
-     - 0.52 and 0.03 ns
-     - 0.35 and 0.02 ns
+     - 1.39 and 0.03 ns
+     - 0.75 and 0.03 ns
+     - 0.50 and 0.02 ns
    * - ``bunch_clk`` insertion in the Liberty view
-     - Base, ECO
-     - 3.80, 3.81 ns
-     - 2.06, 2.07 ns
-     - 1.36, 1.36 ns
+     - Base
+     - 3.04 ns
+     - 1.65 ns
+     - 1.10 ns
    * - ``hclk`` insertion in the Liberty view
-     - Both
-     - 0.69 ns
-     - 0.37 ns
-     - 0.25 ns
+     - Base
+     - 1.08 ns
+     - 0.58 ns
+     - 0.39 ns
+
+Release 1.2's ``bunch_clk`` insertion was 4.31, 2.33 and 1.53 ns and its
+``hclk`` insertion 0.95, 0.52 and 0.35 ns; ``hclk``'s tree is now built
+after the trees behind its gates, four to six cells deep.
 
 The ECO's 32 new flops hang on five leaves of the limiter's select clock
 gate, which the base splits to five and builds with clkbuf_16 for them.
-Their clock-pin slew is 117 ps at tt_025C_1v80 at sign-off (E23), within the
-limit of 150 ps, and
-the mean of the port registers stays within 10 ps of the base.
+Their clock-pin slew is 74 to 89 ps at tt_025C_1v80 in the clock report
+(E29), within the limit of 150 ps, and the mean of the port registers stays
+within 10 ps of the base.
 
 Every north and south port is registered at its pin. The port budgets
 count from the mean clock arrival over the block's registers on the port's
@@ -351,7 +371,7 @@ reaches the block's registers. An output delay of 5.0 ns leaves the
 neighbour 5.0 ns before the next such edge, from the pin to its register.
 Align the neighbours' clocks with the block's insertion delay, from the
 Liberty of the revision and corner that you time. The port registers lie
-close to the mean, at most 0.11, 0.05 and 0.03 ns from it on ``bunch_clk``
+close to the mean, at most 0.07, 0.04 and 0.03 ns from it on ``bunch_clk``
 and 0.01, 0.02 and 0.02 ns on ``hclk`` at ss, tt and ff, in both
 revisions. Every port is characterized with a ``sky130_fd_sc_hd__buf_2``
 driver and a load of 15 fF.
@@ -511,14 +531,14 @@ Sign-off
      - Project checks
      - Equivalence
    * - Base
-     - SIGNOFF PASS (R23 with --record, 28 passed); SIGNOFF PASS (R24 with --release, 29 passed); SIGNOFF PASS (R25, make signoff at the release commit, 29 passed)
+     - SIGNOFF PASS (R29 with --record, 28 passed)
      - Every own check passed (floorplan, scan shift of all eight chains,
-       power-up, measure, pin order), run R23
+       power-up, measure, pin order), run R29
      - The sign-off command's equiv and rtl checks; the placed netlist
        proved against the RTL in CI
    * - ECO
-     - SIGNOFF PASS (E23 with --record, 29 passed); SIGNOFF PASS (E24 with --release, 30 passed); SIGNOFF PASS (E25, make signoff at the release commit, 30 passed)
-     - Every own check passed (instance count 325 added and 0 moved,
-       macros, floorplan, pin order, scan shift, power-up, measure), run E23
+     - SIGNOFF PASS (E29 with --record, 29 passed)
+     - Every own check passed (instance count 358 added and 0 moved,
+       macros, floorplan, pin order, scan shift, power-up, measure), run E29
      - The sign-off command's equiv check; the patched RTL proved against
-       the ECO's synthesis, and that against the final netlist, run E23
+       the ECO's synthesis, and that against the final netlist, run E29

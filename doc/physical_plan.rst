@@ -214,7 +214,8 @@ Sizing and buffering the loop's cells under 0.25 ns leaves 0.40 and
 0.42 ns within 352 instances (E13), above the 0.3 ns guard. On release
 1.2's base, whose loop has 1.7 ns of headroom, the loop's cells under
 0.35 ns are sized first and then buffered, and the stages keep 0.48 and
-0.41 ns within 325 instances (E23).
+0.41 ns within 325 instances (E23). On release 1.3's base, with its trunk
+and gate copies, they keep 0.47 and 0.38 ns within 358 instances (E29).
 
 The kick takes four clocks from the north input register to the south output
 register at zero delay, one under the specification's limit of five. The
@@ -468,12 +469,12 @@ The cells' power comes from the workload's activity.
      - Measured
    * - Power of cells and macros
      - At most 70 mW (base) and 65 mW (ECO) since release 1.2
-     - 63.7 mW, of which 41.6 mW for the SRAMs (run R23); 57.7 mW for the
-       ECO revision (E23); 96.5 mW, 74 mW for the SRAMs, before their
-       clocks were gated (run R5)
+     - 62.9 mW, of which 41.6 mW for the SRAMs (run R29); 57.0 mW for the
+       ECO revision (E29); 63.7 and 57.7 mW in release 1.2 (R23, E23);
+       96.5 mW, 74 mW for the SRAMs, before their clocks were gated (run R5)
    * - Drop on ``VDD`` and ``VSS``
      - 54 mV each
-     - 0.47 mV on the worse rail (runs R23 and E23)
+     - 0.47 and 0.48 mV on the worse rail (runs R29 and E29)
 
 Clocks
 ------
@@ -581,7 +582,8 @@ registers of the history banks, which the north ports reach, lie in the
 east groups. With no stage at any tap the east ran 0.8 ns after the west
 and failed that limit (run R26). Every path between the groups is timed
 at every corner by the timer in every stage; the clock report gives the
-worst of each kind (``make clock-report``, layout of R28):
+worst of each kind (``make clock-report`` on the layout of R29, whose final DEF is R28's
+byte for byte):
 
 .. list-table::
    :header-rows: 1
@@ -633,14 +635,14 @@ Insertion, planned and built
 The plan below was worked out from the kit's Liberty at ss_100C_1v60
 before the build, for the mean register of the west cluster, with the
 midway latency that the clock report gives (5% derates); the built figures
-are the clock report's on the layout of R28.
+are the clock report's on the layout of R29.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Planned
-     - Built (R28)
+     - Built (R29)
    * - Pin to the root buffer's input, buf_2 into clkbuf_16
      - 0.15 ns
      - 0.14 ns
@@ -668,7 +670,7 @@ levels' wires over 300 to 500 um, and in the gated trees' smaller cells.
 Figures of the built tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From ``make clock-report`` on the layout of R28. A latency is taken midway
+From ``make clock-report`` on the layout of R29. A latency is taken midway
 between the early and the late arrival under the 5% derates, with the
 port's driving cell, as the port budgets take it, and x counts from the
 west core edge.
@@ -751,7 +753,8 @@ pin (R23).
 
 Against the targets of release 1.3, the mean insertion (3.27 ns against
 3.0 ns) and the spread (0.57 ns over all and 0.34 and 0.40 ns within the
-groups, against 0.30 ns) are missed; *Runs* (*The bunch clock as a
+groups, against 0.30 ns) are missed, and so is the clock network's power
+(6.47 mW against 6.0 mW, R29); *Runs* (*The bunch clock as a
 designed trunk*) gives the attempts.
 
 Both clocks
@@ -807,9 +810,11 @@ clkbuf_8 held them to 131 ps (E13). In E10 clkbuf_16 held the slew under
 much slack from stage A to stage B; in release 1.1 that took 410 loop
 buffers to win back (E10). Since release 1.2 the base's loop has headroom
 (below) and stage B is the tighter one, so release 1.2 builds the leaves
-with clkbuf_16. From the clock report of the R23 and E23 layouts (run on
-DEFs equal to theirs byte for byte; project's extraction, nominal rules at tt
-and max rules at ss):
+with clkbuf_16. Since release 1.3 the stage register has a copy of the
+select gate of its own (*Clock gates* above), whose tree the builder makes
+from clkbuf_4 and clkbuf_8; the step then splits and rebuilds its leaves at
+the room as before. From the clock report of the R29 and E29 layouts
+(project's extraction, nominal rules at tt and max rules at ss):
 
 .. list-table::
    :header-rows: 1
@@ -821,41 +826,42 @@ and max rules at ss):
      - Slew at tt, base and with the ECO
      - Slew at ss with the ECO
    * - (676, 445)
-     - 3
+     - 5
      - 4
-     - 13 and 49 fF
-     - 45 and 81 ps
-     - 132 ps
-   * - (783, 496)
+     - 17 and 45 fF
+     - 49 and 83 ps
+     - 134 ps
+   * - (701, 526)
      - 3
      - 7
-     - 19 and 83 fF
-     - 89 and 119 ps
-     - 194 ps
-   * - (701, 562)
-     - 4
+     - 19 and 39 fF
+     - 41 and 78 ps
+     - 125 ps
+   * - (703, 545), split from the one above
+     - 3
      - 7
-     - 20 and 35 fF
-     - 42 and 76 ps
-     - 121 ps
-   * - (702, 573), split from the one above
+     - 19 and 38 fF
+     - 38 and 77 ps
+     - 124 ps
+   * - (691, 570)
      - 5
      - 7
-     - 22 and 37 fF
-     - 45 and 79 ps
-     - 126 ps
-   * - (677, 472), split from the first
-     - 4
+     - 22 and 46 fF
+     - 49 and 89 ps
+     - 142 ps
+   * - (742, 442)
+     - 2
      - 7
-     - 20 and 59 fF
-     - 51 and 97 ps
-     - 157 ps
+     - 17 and 36 fF
+     - 44 and 74 ps
+     - 119 ps
 
-Sign-off reads 117 ps at the worst new flop (E23); release 1.1's five
+Release 1.2's five leaves read 76 to 119 ps at tt with the ECO (E23).
+Sign-off read 117 ps at the worst new flop in release 1.2 (E23); release 1.1's five
 leaves on clkbuf_8 read 93 to 131 ps in the project's report and 127 ps at
 sign-off (E13). The leaves' slew at ss is held only by the design's 0.75 ns
-transition limit. The tree's skew and the base's hold and setup stay closed
-(R23), and the ECO's new flops clock within 0.1 ns of ``sel_q``.
+transition limit. The base's hold and setup stay closed (R29), and the
+ECO's new flops clock within 0.1 ns of ``sel_q``.
 
 Since release 1.2 the base holds two more things for the ECO. Global
 placement guides the stage register ``sel_q`` into a soft region 40 um

@@ -1,6 +1,147 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of Cocoa-EXC delivers the same two revisions of ``cocoa_exc``
+as release 1.2, with the same function, RTL, pins, outline, bench and
+limits, and a bunch clock tree designed from the data flow: a root at the
+pin, a trunk along the strip and a tap for each group of sinks. Only the
+clock tree step and what follows it change. Both revisions come from
+commit 31184f0, built from a clean checkout by ``make signoff`` with
+``--record`` (runs R29 and E29). The release is commit the commit that records R29 and E29, which adds
+to 31184f0 that run's record, the pictures and documents, none of which the
+build or the sign-off reads. ``signoff run --release`` on the base follows at the release commit (*Release notes*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Sign-off
+     - Runs
+   * - Base
+     - SIGNOFF PASS (R29 with --record, 28 passed)
+     - R29 (``make signoff`` with ``--record`` at 31184f0)
+   * - ECO
+     - SIGNOFF PASS (E29 with --record, 29 passed)
+     - E29 (the same ``make signoff``)
+
+The ECO is the patch ``eco/power_limiter.patch`` applied to R29's final
+database: 358 instances added, none moved, 55 removed and none resized, against the limit of 400 added or moved.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree step alone changes (*Cocoa-EXC physical plan*, *Clocks*;
+*Runs*, *The bunch clock as a designed trunk*):
+
+- A ``clkbuf_16`` root at the pin drives a trunk of ``clkbuf_16`` along the
+  strip at the pin's height, at most 1,300 um apart, on met3 under a rule
+  of three times the spacing. The west tap hangs on the root's net at
+  x 1,006 um; east of the macros' west edge less 60 um the strip is cut into
+  800 um bands with a tap each.
+- Clock gates stand at the centre of their own registers and are copied
+  where those spread over 300 um (119 copies, 277 gates), in place of the
+  tree builder's 475 copies. The SRAMs' gates stay at their pins and drive
+  them directly.
+- The trees behind the gates are built first, from ``clkbuf_4`` and
+  ``clkbuf_8``, and held; the trees from the taps are built next and
+  balanced against them. Root buffers that only add a stage are taken out.
+- The ECO's stage register keeps a copy of the select gate of its own, and
+  its five leaves at the room are split and built with ``clkbuf_16`` as
+  before; the ECO hangs its 32 flops on them.
+
+Clock tree, before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Base revision, ``make clock-report`` and ``scripts/power_breakdown.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.2 (R23)
+     - Release 1.3 (R29)
+   * - Mean bunch_clk insertion at ss_100C_1v60
+     - at most 3.0 ns
+     - 4.31 ns
+     - 3.27 ns (missed)
+   * - Spread over every register and SRAM clock pin at ss
+     - at most 0.30 ns, or a planned offset with its paths timed
+     - 0.30 ns
+     - 0.57 ns (missed): 0.34 ns within the west group and
+       0.40 ns within the east groups, which run 0.19 ns after
+       the west, every path between them timed
+   * - Port registers from the mean at ss
+     - within 0.5 ns
+     - 0.08 ns
+     - 0.07 (75 port registers of the clock report); sign-off reads 0.32 ns
+   * - Clock network: tree buffers and clock gates
+     - at most 6.0 mW
+     - 7.69 mW (5.83 and 1.86)
+     - 6.47 (5.52 and 0.95) mW (missed)
+   * - Total power, base
+     - not above release 1.2's
+     - 63.67 mW
+     - 62.86 mW
+   * - Total power, ECO
+     - not above release 1.2's
+     - 57.75 mW
+     - 57.02 mW
+   * - Setup and hold slack, base
+     - kept
+     - 1.159 and 0.098 ns
+     - 0.922 and 0.092 ns
+   * - Setup and hold slack, ECO
+     - kept
+     - 0.472 and 0.098 ns
+     - 0.352 and 0.092 ns
+   * - ECO loop stages A and B at global routing
+     - at least 0.3 ns each
+     - 0.482 and 0.410 ns
+     - 0.473 and 0.380 ns
+   * - Clock-pin slew at the ECO's new flops, tt_025C_1v80
+     - at most 150 ps
+     - 117 ps at sign-off
+     - 74 to 89 ps in the clock report; 107 ps at the worst register at sign-off (E29)
+   * - ECO instances added and moved
+     - at most 400
+     - 325
+     - 358 added, 0 moved, 55 removed
+   * - Cells from the pin to a register
+     -
+     - 8 or 9
+     - 6 to 8
+
+The mean insertion, the spread and the clock power miss their targets and
+stand in ``signoff/pending`` as the project's own rows, with the attempts in
+*Runs*. The east groups lie 2.3 to 4.4 mm from the pin and their trees
+arrive about 3.4 ns at ss however the trunk was spaced, and sign-off holds
+the port registers, some of which are in the east groups, within 0.5 ns of
+their mean, so the west cluster, where 5,574 of the 6,225 registers are,
+cannot run much more than 0.4 ns ahead. The full-rate part of the tree, from
+the pin to the 277 gates, takes 3.2 mW. The base's setup slack is 0.92 ns, 0.24 ns less than release 1.2's: its
+worst path is again the limiter's multiplier, from ``x_q`` to ``prod_q``,
+whose launching register is clocked 0.49 ns after the capturing one at ss,
+within the west group's spread.
+
+Open items
+~~~~~~~~~~
+
+``signoff/pending`` holds three rows of the project's own, none of them a
+sign-off check: the mean insertion, the spread and the clock network's
+power (above). ``tb/pending`` is the locked one. The open items of release
+1.2 below remain: the ECO's direct proof is undecided, the hand-off SPEF
+carries more capacitance than sign-off's extraction (measured on release
+1.2's layouts, not again on these), mutant survivor 3, and the SRAMs'
+corner factors are estimates. The views that each revision delivers are
+those that release 1.2 describes below.
+
+Release 1.2
+-----------
+
 Release 1.2 of Cocoa-EXC delivers the same two revisions of ``cocoa_exc``
 as release 1.1, with the same function, pins, bench and limits and an
 outline 3.2 um wider, at 63.7 mW (base) and 57.7 mW (ECO) on the workload,
@@ -15,7 +156,7 @@ with every own check and both proof steps, each within the record (runs R25
 and E25, 29 and 30 passed).
 
 Revisions
----------
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +180,7 @@ into it: 325 instances added, none moved, 57 removed and none resized, against t
 supply straps, macros and the clock tree are the base's.
 
 Changes from release 1.1
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The function of both revisions is unchanged. The RTL changes only in the
 SRAM wrappers and in what generates their enables, for power (*Cocoa-EXC
@@ -73,7 +214,7 @@ ECO*; *Runs*, *Power at the SRAM clocks*):
   plan's guard and 0.05 ns more.
 
 Power
------
+~~~~~
 
 Sign-off's power check on the workload run, by part
 (``scripts/power_breakdown.py`` on each run's instance table; the SRAMs'
@@ -125,7 +266,7 @@ enables then got 1 to 2 ns less time and the reset's way into one of them
 fell to 0.21 ns in one build, so the copies stay.
 
 What each revision delivers
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` and ``make eco-handoff`` write each revision's views, and
 ``scripts/check_views.py`` checks them: the GDS, the LEF abstract, Liberty
@@ -180,7 +321,7 @@ release 1.2 repairs to a margin of 0.5 ns, and its worst path is again the
 limiter's multiplier.
 
 Open items
-----------
+~~~~~~~~~~
 
 Nothing stands in ``signoff/pending`` or ``tb/pending``. These remain, and
 none is a sign-off check:

@@ -479,9 +479,70 @@ area the standard-cell area without macros.
      - 0
      - 325 added, 0 moved, 57 removed
      - 541,690
+   * - R26 base, first routed trunk (C8), sign-off ``--only power,slack,clocks,electrical``
+     - before 5ec132a
+     - final layout; clocks and electrical FAIL (port register 0.75 ns from the mean, clock slew)
+     - 1.48
+     - 0.00
+     - 0.065
+     - 0
+     - not run
+     - 39,342
+     - not kept
+   * - R27 base, trunk with the west tap held back three stages (K6), the same four checks
+     - before 5ec132a
+     - final layout; slack, clocks, electrical, power PASS, 64.77 mW
+     - 1.31
+     - 0.00
+     - 0.078
+     - 0
+     - not run
+     - 39,342
+     - not kept
+   * - R28 base, the clock tree step of release 1.3 (K33), ``--only slack,clocks,electrical`` and ``--only power``
+     - 5ec132a
+     - final layout; slack, clocks, electrical, power PASS, 62.86 mW
+     - 0.92
+     - 0.00
+     - 0.092
+     - 0
+     - not run
+     - 39,342
+     - not kept
+   * - E28 ECO revision on R28, ``make eco-layout eco-count``
+     - 5ec132a
+     - ECO layout; 358 added, 0 moved, 55 removed; loop stages 0.473 and 0.380 ns
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 358 added, 0 moved, 55 removed
+     - not kept
+   * - R29 base, ``make signoff`` with ``--record`` from a clean checkout
+     - 31184f0
+     - GDS, sign-off PASS (28 passed), own checks PASS
+     - 0.92
+     - 0.00
+     - 0.092
+     - 0
+     - 0
+     - 39,342
+     - 536,731
+   * - E29 ECO revision on R29, the same ``make signoff``
+     - 31184f0
+     - GDS of the ECO, sign-off PASS (29 passed), own checks and both proof steps PASS
+     - 0.35
+     - 0.00
+     - 0.092
+     - 0
+     - 0
+     - 358 added, 0 moved, 55 removed
+     - 539,537
 
 Records: *Trial netlist* (T1 to T3), *First routed pass* (R1 layout), *First whole sign-off* (R1 and R2),
 *Closing the layout misses* (R3 and R4), *ECO on the routed base* (E1 and E2), *Sign-off from a clean
 checkout* (R5 to R7), *Re-planning the ECO's loop* (E3 to E8) and *Headroom for the ECO in the base*
-(E10 to E15, R11 to R13) and *Power at the SRAM clocks* (R14 to R25, E16 to E25). R8 to R10, E8 and E9
+(E10 to E15, R11 to R13), *Power at the SRAM clocks* (R14 to R25, E16 to E25) and *The bunch clock as a
+designed trunk* (C1 to C9, K1 to K37, R26 to R28, E28). R8 to R10, E8 and E9
 are summed up in *Release notes*.
