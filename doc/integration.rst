@@ -531,13 +531,13 @@ Sign-off
      - Project checks
      - Equivalence
    * - Base
-     - SIGNOFF PASS (R29 with --record, 28 passed)
+     - SIGNOFF PASS (R29 with --record, 28 passed); SIGNOFF PASS (R30 with --release, 29 passed)
      - Every own check passed (floorplan, scan shift of all eight chains,
        power-up, measure, pin order), run R29
      - The sign-off command's equiv and rtl checks; the placed netlist
        proved against the RTL in CI
    * - ECO
-     - SIGNOFF PASS (E29 with --record, 29 passed)
+     - SIGNOFF PASS (E29 with --record, 29 passed); --release not run
      - Every own check passed (instance count 358 added and 0 moved,
        macros, floorplan, pin order, scan shift, power-up, measure), run E29
      - The sign-off command's equiv check; the patched RTL proved against

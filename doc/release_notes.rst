@@ -10,9 +10,10 @@ limits, and a bunch clock tree designed from the data flow: a root at the
 pin, a trunk along the strip and a tap for each group of sinks. Only the
 clock tree step and what follows it change. Both revisions come from
 commit 31184f0, built from a clean checkout by ``make signoff`` with
-``--record`` (runs R29 and E29). The release is commit the commit that records R29 and E29, which adds
+``--record`` (runs R29 and E29). The release is commit d302336, which adds
 to 31184f0 that run's record, the pictures and documents, none of which the
-build or the sign-off reads. ``signoff run --release`` on the base follows at the release commit (*Release notes*).
+build or the sign-off reads; the clean-checkout ``make signoff`` was not run
+again at d302336. At d302336 the base passes ``signoff run --release`` (R30, SIGNOFF PASS, 29 passed, its figures within the record); ``signoff run --release`` on ``cocoa_exc_eco`` was not run, for lack of time after R30.
 
 .. list-table::
    :header-rows: 1
@@ -21,10 +22,10 @@ build or the sign-off reads. ``signoff run --release`` on the base follows at th
      - Sign-off
      - Runs
    * - Base
-     - SIGNOFF PASS (R29 with --record, 28 passed)
-     - R29 (``make signoff`` with ``--record`` at 31184f0)
+     - SIGNOFF PASS (R29 with --record, 28 passed); SIGNOFF PASS (R30 with --release, 29 passed)
+     - R29 (``make signoff`` with ``--record`` at 31184f0), R30 (``--release`` at d302336)
    * - ECO
-     - SIGNOFF PASS (E29 with --record, 29 passed)
+     - SIGNOFF PASS (E29 with --record, 29 passed); ``--release`` not run
      - E29 (the same ``make signoff``)
 
 The ECO is the patch ``eco/power_limiter.patch`` applied to R29's final

@@ -540,6 +540,17 @@ area the standard-cell area without macros.
      - 358 added, 0 moved, 55 removed
      - 539,537
 
+   * - R30 base, ``signoff run --release`` in the clean checkout of R29, moved to the release commit
+     - d302336
+     - sign-off PASS (29 passed, record within 2%)
+     - 0.92
+     - 0.00
+     - 0.092
+     - 0
+     - 0
+     - 39,342
+     - 536,731
+
 Records: *Trial netlist* (T1 to T3), *First routed pass* (R1 layout), *First whole sign-off* (R1 and R2),
 *Closing the layout misses* (R3 and R4), *ECO on the routed base* (E1 and E2), *Sign-off from a clean
 checkout* (R5 to R7), *Re-planning the ECO's loop* (E3 to E8) and *Headroom for the ECO in the base*
