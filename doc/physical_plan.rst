@@ -754,7 +754,7 @@ pin (R23).
 Against the targets of release 1.3, the mean insertion (3.27 ns against
 3.0 ns) and the spread (0.57 ns over all and 0.34 and 0.40 ns within the
 groups, against 0.30 ns) are missed, and so is the clock network's power
-(6.47 mW against 6.0 mW, R29); *Runs* (*The bunch clock as a
+(6.84 mW against 6.0 mW, R29); *Runs* (*The bunch clock as a
 designed trunk*) gives the attempts.
 
 Both clocks

@@ -82,7 +82,7 @@ Base revision, ``make clock-report`` and ``scripts/power_breakdown.py``:
    * - Clock network: tree buffers and clock gates
      - at most 6.0 mW
      - 7.69 mW (5.83 and 1.86)
-     - 6.47 (5.52 and 0.95) mW (missed)
+     - 6.84 (5.89 and 0.95) mW (missed)
    * - Total power, base
      - not above release 1.2's
      - 63.67 mW
@@ -123,7 +123,7 @@ arrive about 3.4 ns at ss however the trunk was spaced, and sign-off holds
 the port registers, some of which are in the east groups, within 0.5 ns of
 their mean, so the west cluster, where 5,574 of the 6,225 registers are,
 cannot run much more than 0.4 ns ahead. The full-rate part of the tree, from
-the pin to the 277 gates, takes 3.2 mW. The base's setup slack is 0.92 ns, 0.24 ns less than release 1.2's: its
+the pin to the 277 gates, takes 3.6 mW. The base's setup slack is 0.92 ns, 0.24 ns less than release 1.2's: its
 worst path is again the limiter's multiplier, from ``x_q`` to ``prod_q``,
 whose launching register is clocked 0.49 ns after the capturing one at ss,
 within the west group's spread.

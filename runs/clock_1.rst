@@ -12,7 +12,11 @@ named, judged by ``make clock-report`` (ss_100C_1v60, midway latency) and, where
 by sign-off's power estimate on the workload (``signoff run --only power``) and
 ``scripts/power_breakdown.py``. R runs are layouts of the project itself. "West" and "east" are the clock
 report's groups: a register is east if its clock passes a trunk buffer after the root. Offset is the east
-mean less the west mean. Clock power is the tree's buffers and the clock gates.
+mean less the west mean. Clock power is the tree's buffers and the clock gates. The tree's buffers include
+the trunk, tap and tap stage buffers that the clock tree step names ``clk_trunk_*`` and ``clk_tap_*``: the
+power breakdown first counted those six or seven ``clkbuf_16`` with the combinational cells, 0.2 to 0.4 mW
+in each run with a trunk, and every clock power figure here was computed again from the kept sign-off power folders with the
+corrected script (K12, K35 and K36 had no figure before). Totals are unchanged.
 
 After the clock tree step
 -------------------------
@@ -104,7 +108,7 @@ Routed
      - 3.25, 0.36
      - 4.06, 0.21
      - 0.81
-     - 64.39 mW total
+     - 7.82 mW, 64.39 mW
      - Clocks FAIL: ``u_history.g_bank[2].read_issued_q``, a port register of sign-off's in the east group,
        0.75 ns from the port registers' mean against 0.5 ns. Electrical FAIL: gates that took their root
        buffer's loads on themselves left 29 leaf inputs at 1.09 ns and 877 register clock pins over 150 ps
@@ -131,7 +135,7 @@ Routed
      - 3.62, 3.83
      - 4.13, 4.15
      - 0.51, 0.32
-     - 8.08 mW, 64.77 mW (K6, sign-off R27)
+     - 8.35 mW, 64.77 mW (K6, sign-off R27)
      - R27: slack, clocks, electrical and power PASS, setup 1.31 ns, hold 0.078 ns; the west held back to
        the east
    * - K7, K8
@@ -149,7 +153,7 @@ Routed
      - 3.73, 3.22
      - 4.73, 4.25
      - 1.00, 1.03
-     - 7.33 mW, 64.04 mW (K9)
+     - 7.57 mW, 64.04 mW (K9)
      - Without copies the gates' trees above reach 1,900 um. (K9 to K18 also moved the SRAM gates off their
        pins, a fault found in K18 and mended from K19)
    * - K11, K12
@@ -158,7 +162,7 @@ Routed
      - 3.19, 3.30
      - 4.19, 4.24
      - 1.01, 0.94
-     - 9.39 mW, 65.96 mW (K11)
+     - 9.65 mW, 65.96 mW (K11); 9.77 mW, 66.68 mW (K12)
      - 866 gates at the full clock rate cost more than the leaves they replace
    * - K13, K14
      - The east cut into bands of 800 or 1,200 um, each with a tap
@@ -200,7 +204,7 @@ Routed
      - 3.17, 3.21
      - 4.09, 3.40
      - 0.92, 0.20
-     - 7.06 mW, 63.65 mW (K22)
+     - 7.44 mW, 63.65 mW (K22)
      - East 2, with the capture registers, is 0.45 ns later than the other bands
    * - K23, K24
      - K22 with no east tap stage (K23), or one stage at east 1 and east 3 (K24)
@@ -216,7 +220,7 @@ Routed
      - 3.21, 3.23
      - 3.23, 3.53
      - 0.02, 0.30
-     - 8.18 mW, 64.58 mW (K25); 8.02 mW, 64.80 mW (K26)
+     - 8.53 mW, 64.58 mW (K25); 8.36 mW, 64.80 mW (K26)
      - The builder sized 762 leaves with buf_16 whatever leaf cell it was given
    * - K27, K28
      - K25 with buf cells kept from the builder; K28 also clusters of 40 within 150 um for the gates' trees
@@ -224,7 +228,7 @@ Routed
      - 3.21, 3.12
      - 3.42, 3.37
      - 0.21, 0.24
-     - 7.85 mW, 64.19 mW (K27); 7.91 mW, 64.36 mW (K28)
+     - 8.18 mW, 64.19 mW (K27); 8.27 mW, 64.36 mW (K28)
      - Now 1,136 clkbuf_16
    * - K29
      - Release 1.2's step with no copies of gates (as R19)
@@ -240,7 +244,7 @@ Routed
      - 3.46, 0.39
      - 4.31, 0.59
      - 0.86
-     - 7.26 mW, 63.73 mW
+     - 7.57 mW, 63.73 mW
      -
    * - K31, K32
      - K27 with clkbuf_16 barred from the gates' trees (K32 also without copies)
@@ -248,7 +252,7 @@ Routed
      - 3.28, 3.60
      - 3.52, 4.25
      - 0.24, 0.65
-     - 7.65 mW, 64.60 mW (K31); 7.84 mW, 64.24 mW (K32)
+     - 7.99 mW, 64.60 mW (K31); 8.15 mW, 64.24 mW (K32)
      - Still 1,063 clkbuf_16: the build of the trees from the taps resized the gates' trees
    * - K33
      - K31 with the gates' trees held while the trees above are built
@@ -256,7 +260,7 @@ Routed
      - 3.25, 0.34
      - 3.44, 0.40
      - 0.19
-     - 6.47 mW, 62.86 mW
+     - 6.84 mW, 62.86 mW
      - 1,121 clkbuf_8 in the gates' trees; the gated part of the tree falls from 3.3 to 2.25 mW
    * - K34
      - K33 with clkbuf_16 allowed in the gates' trees
@@ -264,7 +268,7 @@ Routed
      - 3.51, 0.27
      - 3.34, 0.17
      - -0.17
-     - 7.80 mW, 64.14 mW
+     - 8.14 mW, 64.14 mW
      -
    * - K35, K36
      - K33 with clkbuf_16 barred from the trees above the gates too (K35), or copies at 600 um (K36)
@@ -272,7 +276,7 @@ Routed
      - 3.79, 3.51
      - 3.35, 3.30
      - -0.44, -0.21
-     -
+     - 6.66 mW, 62.71 mW (K35); 6.81 mW, 63.28 mW (K36)
      - Both later in the west
    * - K37
      - K33 with ``repair_clock_tree -max_skew 0.25 -no_timing`` after the build
@@ -289,7 +293,7 @@ Routed
      - 3.25, 0.34
      - 3.44, 0.40
      - 0.19
-     - 6.47 mW, 62.86 mW
+     - 6.84 mW, 62.86 mW
      - Slack, clocks, electrical and power PASS; setup 0.92 ns, hold 0.092 ns
 
 The ECO stage on R28 (E28, ``make eco-layout eco-count``): 358 instances added, none moved, 55 removed; loop
@@ -299,7 +303,7 @@ What stays missed
 -----------------
 
 The targets of mean insertion (3.0 ns), spread (0.30 ns) and clock power (6.0 mW) are missed at R28 with
-3.27 ns, 0.57 ns and 6.47 mW, after the attempts above, and stand in ``signoff/pending``:
+3.27 ns, 0.57 ns and 6.84 mW, after the attempts above, and stand in ``signoff/pending``:
 
 - Insertion: the east groups lie 2.3 to 4.4 mm from the pin, and their trees arrive about 3.4 ns at ss
   however the trunk is spaced (K2 to K4, K13 to K18, K21 to K24). Sign-off holds the port registers within
@@ -309,5 +313,5 @@ The targets of mean insertion (3.0 ns), spread (0.30 ns) and clock power (6.0 mW
 - Spread: each tap's tree is balanced by the tree builder alone, within 0.34 and 0.40 ns, and the bands'
   stages are whole buffers of about 0.25 ns.
 - Power: the full-rate part of the tree, from the pin to the 277 gates and the 87 registers without a gate,
-  takes 3.2 mW, and fewer gate copies left the trees behind the gates deeper and the west later (K30, K32,
+  takes 3.6 mW, and fewer gate copies left the trees behind the gates deeper and the west later (K30, K32,
   K36).

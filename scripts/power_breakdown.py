@@ -21,9 +21,14 @@ def fail(message):
     sys.exit(f"power_breakdown: {message}")
 
 
+# Cells of the clock tree: the tree builder's buffers and loads, and the trunk, tap and tap stage buffers that
+# the clock tree step places and names itself (clk_trunk_*, clk_tap_*)
+CLOCK_TREE_PREFIXES = ("clkbuf_", "clkload", "clk_trunk_", "clk_tap_")
+
+
 def group_of(instance, cell):
     base = cell.split("__", 1)[-1]
-    if instance.startswith(("clkbuf_", "clkload")):
+    if instance.startswith(CLOCK_TREE_PREFIXES):
         return "clock tree"
     if base.startswith(("sdlclkp", "dlclkp")):
         return "clock gates"
