@@ -101,9 +101,8 @@ They do not depend on a sign-off run. Sign-off extracts the same layout
 again with its own extractor, from the same rules files and cut
 resistances, and times with that result. The project's files carry more
 capacitance, as ``make parasitics-compare`` and ``make
-eco-parasitics-compare`` show on the final layouts of runs R23 and E23
-of release 1.2 (measured in the same checkout after those runs; not
-measured again on release 1.3's layouts).
+eco-parasitics-compare`` show on release 1.3's final layouts of runs R29
+and E29 (measured in the clean checkout of those runs after them).
 Capacitance is summed over every signal and clock net, and the slack is the
 worst in functional mode at the corner.
 
@@ -116,41 +115,42 @@ worst in functional mode at the corner.
      - Setup slack, hand-off and sign-off parasitics
      - Hold slack, hand-off and sign-off parasitics
    * - Base, ss_100C_1v60
-     - 588.7, 549.0 pF
-     - 1.072
-     - 0.981, 1.158 ns
-     - 0.389, 0.376 ns
+     - 579.4, 539.8 pF
+     - 1.073
+     - 0.739, 0.920 ns
+     - 0.344, 0.317 ns
    * - Base, tt_025C_1v80
-     - 524.3, 500.6 pF
-     - 1.047
-     - 4.715, 4.654 ns
-     - 0.198, 0.194 ns
+     - 516.0, 492.5 pF
+     - 1.048
+     - 4.472, 4.414 ns
+     - 0.169, 0.170 ns
    * - Base, ff_n40C_1v95
-     - 464.0, 446.3 pF
+     - 456.9, 439.4 pF
      - 1.040
-     - 4.932, 4.893 ns
-     - 0.104, 0.098 ns
+     - 4.740, 4.685 ns
+     - 0.084, 0.082 ns
    * - ECO, ss_100C_1v60
-     - 597.7, 557.7 pF
-     - 1.072
-     - 0.331, 0.471 ns
-     - 0.389, 0.376 ns
+     - 589.1, 549.1 pF
+     - 1.073
+     - 0.196, 0.351 ns
+     - 0.344, 0.317 ns
    * - ECO, tt_025C_1v80
-     - 532.2, 508.3 pF
-     - 1.047
-     - 4.716, 4.654 ns
-     - 0.198, 0.194 ns
+     - 524.5, 500.7 pF
+     - 1.048
+     - 4.473, 4.415 ns
+     - 0.169, 0.170 ns
    * - ECO, ff_n40C_1v95
-     - 470.8, 452.9 pF
+     - 464.2, 446.5 pF
      - 1.040
-     - 4.932, 4.893 ns
-     - 0.104, 0.098 ns
+     - 4.741, 4.686 ns
+     - 0.084, 0.082 ns
 
-The ratio is about the same on clock and signal nets (1.085 and 1.072 at
-ss_100C_1v60), and long single-layer wires agree within 7%. The excess lies
-on short nets with many vias, so the median net carries 1.19 to 1.22 times
-sign-off's capacitance, which is the "about 20%" of the earlier
-measurement. Release 1.1's layouts gave 1.081 at ss_100C_1v60. Trial extractions of the base
+The ratio is about the same on clock and signal nets (1.078 and 1.073 at
+ss_100C_1v60). The excess lies on short nets with many vias, so the median
+net carries 1.19 to 1.23 times sign-off's capacitance, which is the "about
+20%" of the earlier measurement. Release 1.2's layouts (R23, E23) gave 1.072
+at ss_100C_1v60 and release 1.1's 1.081; on release 1.2's layouts long
+single-layer wires agreed within 7% (not measured again). Trial extractions of the base
 at ss_100C_1v60 from edited copies of the kit's cell LEF (run R10's layout)
 show where it comes from. Cutting every via's landing pads down to the
 width of the wire removed 24 pF, and removing the metal inside the cells
@@ -167,8 +167,9 @@ The block's sign-off verdicts and every slack in these notes rest on
 sign-off's extraction. Time the chip with parasitics from that extractor
 and the kit's rules, so that the block's paths come out as they were
 signed off. Where your flow takes the block's SPEF as delivered, expect
-about 0.14 to 0.18 ns less setup slack at ss_100C_1v60 than sign-off gives,
-and hold slack at ff_n40C_1v95 within 6 ps of sign-off's.
+about 0.16 to 0.18 ns less setup slack at ss_100C_1v60 than sign-off gives
+(release 1.3, R29 and E29), and hold slack at ff_n40C_1v95 within 2 ps of
+sign-off's.
 
 The SDC files stand alone. They are written out from the constraints in
 ``constraints/``, with every pattern and procedure resolved into ports,
