@@ -135,8 +135,8 @@ Open items
 sign-off check: the mean insertion, the spread and the clock network's
 power (above). ``tb/pending`` is the locked one. The open items of release
 1.2 below remain: the ECO's direct proof is undecided, the hand-off SPEF
-carries more capacitance than sign-off's extraction (measured on release
-1.2's layouts, not again on these), mutant survivor 3, and the SRAMs'
+carries more capacitance than sign-off's extraction (1.073 times at
+ss_100C_1v60 on R29's and E29's layouts, *Integration notes*), mutant survivor 3, and the SRAMs'
 corner factors are estimates. The views that each revision delivers are
 those that release 1.2 describes below.
 
