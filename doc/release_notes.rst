@@ -118,12 +118,17 @@ Base revision, ``make clock-report`` and ``scripts/power_breakdown.py``:
 
 The mean insertion, the spread and the clock power miss their targets and
 stand in ``signoff/pending`` as the project's own rows, with the attempts in
-*Runs*. The east groups lie 2.3 to 4.4 mm from the pin and their trees
-arrive about 3.4 ns at ss however the trunk was spaced, and sign-off holds
-the port registers, some of which are in the east groups, within 0.5 ns of
-their mean, so the west cluster, where 5,574 of the 6,225 registers are,
-cannot run much more than 0.4 ns ahead. The full-rate part of the tree, from
-the pin to the 277 gates, takes 3.6 mW. The base's setup slack is 0.92 ns, 0.24 ns less than release 1.2's: its
+*Runs*. The mean rests on the west cluster, where 5,574 of the 6,225
+registers are, at 3.25 ns: the root buffer and its wire of about 1 mm take
+0.67 ns, the first buffer behind its slow edge 0.54 to 0.60 ns, and the
+gate and the three ``clkbuf_8`` below it about 1.3 ns. The east groups lie
+2.3 to 4.4 mm from the pin and arrive 3.44 ns; a trial after this release's
+build with a second root for the west (K38) brought them to 3.21 ns and the
+spread to 0.41 ns, but left the west as it was. The full-rate part of the
+tree, from the pin to the 277 gates, takes 3.6 mW. The clock network's
+power here counts the trunk's and the taps' buffers, which the power
+breakdown first counted with the combinational cells (6.47 mW before the
+correction). The base's setup slack is 0.92 ns, 0.24 ns less than release 1.2's: its
 worst path is again the limiter's multiplier, from ``x_q`` to ``prod_q``,
 whose launching register is clocked 0.49 ns after the capturing one at ss,
 within the west group's spread.

@@ -299,19 +299,65 @@ Routed
 The ECO stage on R28 (E28, ``make eco-layout eco-count``): 358 instances added, none moved, 55 removed; loop
 stages 0.473 ns (A) and 0.380 ns (B).
 
+After the release build
+-----------------------
+
+K38 and K39 start from release 1.3's flow (K33's settings) after R29, from the reading of the clock paths of
+R29's layout at ss_100C_1v60 with sign-off's rules: the root buffer drives 0.357 pF (the wire of about 1 mm
+to the trunk's first buffer and to the west tree's three first buffers, which the builder spread over 600 um
+in y), its far end sees a 0.64 ns edge, and the west tree's first buffers take 0.54 to 0.60 ns. Neither run
+meets a target, and neither is in the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What changed
+     - Mean
+     - West, spread
+     - East, spread
+     - Offset
+     - Clock power, total
+     - What it showed
+   * - K38
+     - K33 with a second ``clkbuf_16`` root at the pin that drives the west tree's first buffers, so that
+       the first root drives the trunk alone
+     - 3.24
+     - 3.25, 0.33
+     - 3.21, 0.41
+     - -0.04
+     - 6.81 mW, 63.36 mW
+     - The west root's net keeps 0.313 pF, its own wire, so the west is as before; the trunk, relieved of the
+       west's load, brings the east 0.23 ns earlier and the spread over all to 0.41 ns. The pin's edge
+       slows from 0.20 to 0.27 ns with two loads. The combinational cells took 0.53 mW more than K33's
+       (not traced)
+   * - K39
+     - K38 with clusters of at most 40 registers within 150 um in the gates' trees
+     - 3.28
+     - 3.29, 0.32
+     - 3.22, 0.26
+     - -0.07
+     - 6.79 mW, 63.32 mW
+     - Spread over all 0.35 ns, the lowest of the trunk runs, for 0.04 ns more mean insertion
+
 What stays missed
 -----------------
 
 The targets of mean insertion (3.0 ns), spread (0.30 ns) and clock power (6.0 mW) are missed at R28 with
 3.27 ns, 0.57 ns and 6.84 mW, after the attempts above, and stand in ``signoff/pending``:
 
-- Insertion: the east groups lie 2.3 to 4.4 mm from the pin, and their trees arrive about 3.4 ns at ss
-  however the trunk is spaced (K2 to K4, K13 to K18, K21 to K24). Sign-off holds the port registers within
-  0.5 ns of their mean, and the history banks' read issue registers, which the north ports reach, are in
-  the east groups, so the west cluster cannot run more than about 0.4 ns ahead (R26); the earliest west
-  group reached was 3.0 ns (K17).
+- Insertion: the mean rests on the west group, 5,574 of the 6,225 registers, at 3.25 ns. Along a typical
+  west register's clock at ss (R29): the pin 0.14 ns, the root buffer and its wire of about 1 mm 0.67 ns,
+  two or three buffers above the gate 1.1 to 1.4 ns, the first of them 0.54 to 0.60 ns behind the slow edge
+  at the far end of the root's wire, the gate 0.30 ns, and three ``clkbuf_8`` below it about 0.97 ns. A
+  second root for the west (K38) left its wire and its edge as they were; a tap buffer at the west cluster
+  adds a stage of about 0.2 ns more than it saves (K1). The east groups, 2.3 to 4.4 mm from the pin,
+  arrived about 3.4 ns however the trunk was spaced (K2 to K4, K13 to K18, K21 to K24) until the trunk's
+  root drove the trunk alone (K38, 3.21 ns), and sign-off holds the port registers within 0.5 ns of their
+  mean, some of them in the east groups (R26).
 - Spread: each tap's tree is balanced by the tree builder alone, within 0.34 and 0.40 ns, and the bands'
-  stages are whole buffers of about 0.25 ns.
+  stages are whole buffers of about 0.25 ns. The lowest over all, 0.35 ns, came with K39's clusters of 40,
+  at 3.28 ns of mean insertion.
 - Power: the full-rate part of the tree, from the pin to the 277 gates and the 87 registers without a gate,
   takes 3.6 mW, and fewer gate copies left the trees behind the gates deeper and the west later (K30, K32,
   K36).
