@@ -124,7 +124,9 @@ registers are, at 3.25 ns: the root buffer and its wire of about 1 mm take
 gate and the three ``clkbuf_8`` below it about 1.3 ns. The east groups lie
 2.3 to 4.4 mm from the pin and arrive 3.44 ns; a trial after this release's
 build with a second root for the west (K38) brought them to 3.21 ns and the
-spread to 0.41 ns, but left the west as it was. The full-rate part of the
+spread to 0.41 ns, but left the west as it was; removing the gates' root
+buffers up to eight loads (K42) brought the mean to 3.08 ns, for 0.6 mW
+more in all. Neither is in this release. The full-rate part of the
 tree, from the pin to the 277 gates, takes 3.6 mW. The clock network's
 power here counts the trunk's and the taps' buffers, which the power
 breakdown first counted with the combinational cells (6.47 mW before the

@@ -302,11 +302,13 @@ stages 0.473 ns (A) and 0.380 ns (B).
 After the release build
 -----------------------
 
-K38 and K39 start from release 1.3's flow (K33's settings) after R29, from the reading of the clock paths of
+K38 to K42 start from release 1.3's flow (K33's settings) after R29, from the reading of the clock paths of
 R29's layout at ss_100C_1v60 with sign-off's rules: the root buffer drives 0.357 pF (the wire of about 1 mm
 to the trunk's first buffer and to the west tree's three first buffers, which the builder spread over 600 um
-in y), its far end sees a 0.64 ns edge, and the west tree's first buffers take 0.54 to 0.60 ns. Neither run
-meets a target, and neither is in the release.
+in y), its far end sees a 0.64 ns edge, and the west tree's first buffers take 0.54 to 0.60 ns; below each
+gate, a root buffer with five to eight loads adds a stage of about 0.32 ns. No run meets a target, none is
+in the release, and the ECO was not applied to any of them. The combinational cells took 0.5 to 0.6 mW more
+in each measured than in K33, whose cause was not traced.
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +331,7 @@ meets a target, and neither is in the release.
      - 6.81 mW, 63.36 mW
      - The west root's net keeps 0.313 pF, its own wire, so the west is as before; the trunk, relieved of the
        west's load, brings the east 0.23 ns earlier and the spread over all to 0.41 ns. The pin's edge
-       slows from 0.20 to 0.27 ns with two loads. The combinational cells took 0.53 mW more than K33's
-       (not traced)
+       slows from 0.20 to 0.27 ns with two loads
    * - K39
      - K38 with clusters of at most 40 registers within 150 um in the gates' trees
      - 3.28
@@ -338,7 +339,37 @@ meets a target, and neither is in the release.
      - 3.22, 0.26
      - -0.07
      - 6.79 mW, 63.32 mW
-     - Spread over all 0.35 ns, the lowest of the trunk runs, for 0.04 ns more mean insertion
+     - Spread over all 0.35 ns, for 0.04 ns more mean insertion
+   * - K40
+     - K38 with a root buffer under a gate removed where it drives at most eight buffers (four before); the
+       gates are sized for the extra loads by the step's design repair, as before; sign-off ``--only
+       power,slack,clocks,electrical``
+     - 3.15
+     - 3.15, 0.32
+     - 3.20, 0.33
+     - 0.05
+     - 6.84 mW (5.73 and 1.11), 63.36 mW
+     - 159 root buffers removed (92), 6.3 cells from the pin to a register (6.9); spread over all 0.33 ns;
+       slack, clocks and electrical PASS, setup 1.41 ns, hold 0.097 ns. Larger gates take what the buffers
+       gave back
+   * - K41
+     - K40 with at most sixteen buffers
+     - 3.39
+     - 3.42, 0.34
+     - 3.15, 0.32
+     - -0.27
+     -
+     - A gate with up to sixteen loads is slower than the buffer it replaces
+   * - K42
+     - K33 (one root) with at most eight buffers, as K40; sign-off ``--only power,slack,clocks,electrical``
+     - 3.08
+     - 3.06, 0.31
+     - 3.25, 0.32
+     - 0.19
+     - 6.84 mW (5.73 and 1.11), 63.46 mW
+     - The lowest mean of the trunk runs; slack, clocks and electrical PASS, setup 1.32 ns, hold 0.095 ns.
+       Against K40, the west is 0.09 ns earlier: K38's second root slowed the pin's edge and the west root
+       kept its load, so the second root helps only the east
 
 What stays missed
 -----------------
@@ -351,13 +382,14 @@ The targets of mean insertion (3.0 ns), spread (0.30 ns) and clock power (6.0 mW
   two or three buffers above the gate 1.1 to 1.4 ns, the first of them 0.54 to 0.60 ns behind the slow edge
   at the far end of the root's wire, the gate 0.30 ns, and three ``clkbuf_8`` below it about 0.97 ns. A
   second root for the west (K38) left its wire and its edge as they were; a tap buffer at the west cluster
-  adds a stage of about 0.2 ns more than it saves (K1). The east groups, 2.3 to 4.4 mm from the pin,
+  adds a stage of about 0.2 ns more than it saves (K1). Removing the gates' root buffers up to eight loads
+  (K42) brought the west to 3.06 ns and the mean to 3.08 ns, for 0.6 mW more in all. The east groups, 2.3 to 4.4 mm from the pin,
   arrived about 3.4 ns however the trunk was spaced (K2 to K4, K13 to K18, K21 to K24) until the trunk's
   root drove the trunk alone (K38, 3.21 ns), and sign-off holds the port registers within 0.5 ns of their
   mean, some of them in the east groups (R26).
 - Spread: each tap's tree is balanced by the tree builder alone, within 0.34 and 0.40 ns, and the bands'
-  stages are whole buffers of about 0.25 ns. The lowest over all, 0.35 ns, came with K39's clusters of 40,
-  at 3.28 ns of mean insertion.
+  stages are whole buffers of about 0.25 ns. The lowest over all, 0.33 ns, came with K40, where the east
+  and the west are within 0.05 ns of each other.
 - Power: the full-rate part of the tree, from the pin to the 277 gates and the 87 registers without a gate,
   takes 3.6 mW, and fewer gate copies left the trees behind the gates deeper and the west later (K30, K32,
   K36).
