@@ -755,7 +755,14 @@ Against the targets of release 1.3, the mean insertion (3.27 ns against
 3.0 ns) and the spread (0.57 ns over all and 0.34 and 0.40 ns within the
 groups, against 0.30 ns) are missed, and so is the clock network's power
 (6.84 mW against 6.0 mW, R29); *Runs* (*The bunch clock as a
-designed trunk*) gives the attempts.
+designed trunk*) gives the attempts. The built tree's clock paths at ss
+show where the west's 3.25 ns go: 0.14 ns at the pin, 0.67 ns in the root
+buffer and its wire of about 1 mm, which carries 0.357 pF and ends in a
+0.64 ns edge, 0.54 to 0.60 ns in the first regional buffer behind that
+edge, two more buffers, the gate's 0.30 ns and three ``clkbuf_8`` of about
+0.32 ns each below it. Trials after the release's build (K38 to K43) took
+a root buffer out under the gates where it drives up to eight buffers, for
+a mean of 3.08 ns and 0.6 mW more; none is in this release.
 
 Both clocks
 ~~~~~~~~~~~

@@ -302,7 +302,7 @@ stages 0.473 ns (A) and 0.380 ns (B).
 After the release build
 -----------------------
 
-K38 to K42 start from release 1.3's flow (K33's settings) after R29, from the reading of the clock paths of
+K38 to K43 start from release 1.3's flow (K33's settings) after R29, from the reading of the clock paths of
 R29's layout at ss_100C_1v60 with sign-off's rules: the root buffer drives 0.357 pF (the wire of about 1 mm
 to the trunk's first buffer and to the west tree's three first buffers, which the builder spread over 600 um
 in y), its far end sees a 0.64 ns edge, and the west tree's first buffers take 0.54 to 0.60 ns; below each
@@ -370,6 +370,15 @@ in each measured than in K33, whose cause was not traced.
      - The lowest mean of the trunk runs; slack, clocks and electrical PASS, setup 1.32 ns, hold 0.095 ns.
        Against K40, the west is 0.09 ns earlier: K38's second root slowed the pin's edge and the west root
        kept its load, so the second root helps only the east
+   * - K43
+     - K42 with no stage at any east tap (one at east 1 and east 3 before)
+     - 3.11
+     - 3.10, 0.31
+     - 3.28, 0.69
+     - 0.19
+     -
+     - East 1 came to 3.03 ns, but the second and third bands (x 2,500 to 4,000 um) to 3.58 ns: the stages
+       hold the bands together, as in K23
 
 What stays missed
 -----------------
