@@ -532,14 +532,14 @@ Sign-off
      - Project checks
      - Equivalence
    * - Base
-     - SIGNOFF PASS (R29 with --record, 28 passed); SIGNOFF PASS (R30 with --release, 29 passed)
+     - SIGNOFF PASS (R29 with --record, 28 passed; R31 at the release commit, 30 passed; R30 with --release, 29 passed)
      - Every own check passed (floorplan, scan shift of all eight chains,
-       power-up, measure, pin order), run R29
+       power-up, measure, pin order), runs R29 and R31
      - The sign-off command's equiv and rtl checks; the placed netlist
        proved against the RTL in CI
    * - ECO
-     - SIGNOFF PASS (E29 with --record, 29 passed); --release not run
+     - SIGNOFF PASS (E29 with --record, 29 passed; E31 at the release commit, 31 passed; E32 with --release, 31 passed)
      - Every own check passed (instance count 358 added and 0 moved,
-       macros, floorplan, pin order, scan shift, power-up, measure), run E29
+       macros, floorplan, pin order, scan shift, power-up, measure), runs E29 and E31
      - The sign-off command's equiv check; the patched RTL proved against
-       the ECO's synthesis, and that against the final netlist, run E29
+       the ECO's synthesis, and that against the final netlist, runs E29 and E31

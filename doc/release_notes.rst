@@ -12,8 +12,11 @@ clock tree step and what follows it change. Both revisions come from
 commit 31184f0, built from a clean checkout by ``make signoff`` with
 ``--record`` (runs R29 and E29). The release is commit d302336, which adds
 to 31184f0 that run's record, the pictures and documents, none of which the
-build or the sign-off reads; the clean-checkout ``make signoff`` was not run
-again at d302336. At d302336 the base passes ``signoff run --release`` (R30, SIGNOFF PASS, 29 passed, its figures within the record); ``signoff run --release`` on ``cocoa_exc_eco`` was not run, for lack of time after R30.
+build or the sign-off reads. One clean-checkout ``make signoff`` at d302336
+gives SIGNOFF PASS on both revisions, with every own check and both proof
+steps, its figures equal to the record (runs R31 and E31, 30 and 31
+passed). Both revisions pass ``signoff run --release`` at d302336 (R30, 29
+passed; E32, 31 passed).
 
 .. list-table::
    :header-rows: 1
@@ -22,11 +25,11 @@ again at d302336. At d302336 the base passes ``signoff run --release`` (R30, SIG
      - Sign-off
      - Runs
    * - Base
-     - SIGNOFF PASS (R29 with --record, 28 passed); SIGNOFF PASS (R30 with --release, 29 passed)
-     - R29 (``make signoff`` with ``--record`` at 31184f0), R30 (``--release`` at d302336)
+     - SIGNOFF PASS (R29 with --record, 28 passed; R31, 30 passed; R30 with --release, 29 passed)
+     - R29 (``make signoff`` with ``--record`` at 31184f0), R31 (``make signoff`` at d302336), R30 (``--release`` at d302336)
    * - ECO
-     - SIGNOFF PASS (E29 with --record, 29 passed); ``--release`` not run
-     - E29 (the same ``make signoff``)
+     - SIGNOFF PASS (E29 with --record, 29 passed; E31, 31 passed; E32 with --release, 31 passed)
+     - E29 and E31 (the same ``make signoff`` runs as R29 and R31), E32 (``--release`` at d302336)
 
 The ECO is the patch ``eco/power_limiter.patch`` applied to R29's final
 database: 358 instances added, none moved, 55 removed and none resized, against the limit of 400 added or moved.

@@ -68,3 +68,55 @@ ran alone, and both passed again::
    SIGNOFF PASS cocoa_exc: 30 passed; not applicable: frozen, rebuilt, levels, faults
    signoff: own checks check-floorplan scan-sim xcheck measure pins, status 0
 
+
+Release 1.3 at its release commit
+---------------------------------
+
+R31 and E31 ran ``make signoff THREADS=8`` in a fresh clone at d302336, the release commit of release 1.3,
+with an empty build folder, an empty home folder and the locked limits beside the clone, so that the lock
+check ran. The record was not written again: its figures are R29's and E29's, at 31184f0, which d302336
+adds to without changing what the build reads. The whole run took 117 minutes. Excerpts of its log, the
+base first::
+
+   PASS  lock         3 of 3 items passed, 3 s
+   PASS  slack        48 of 48 items passed, 511 s
+   PASS  clocks       16 of 16 items passed, 652 s
+   PASS  power        4 of 4 items passed, 789 s
+   PASS  lvs          11 of 11 items passed, 2016 s
+   PASS  drc          3 of 3 items passed, 3275 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=62.858 period_ns=12.475 setup_slack_ns=0.92185 hold_slack_ns=0.091567 ...
+   SIGNOFF PASS cocoa_exc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   check_floorplan: PASS
+   scan_shift: PASS, 8 chains flushed
+   power_up: PASS, no control output unknown in 1200 bunch clocks after reset
+   measure: insertion delay at the port registers 3.350 ns mean, 3.300 to 3.408 ns
+   measure: port register skew 0.057 ns from their own mean
+   measure: PASS at the slow corner
+   measure: PASS at the fast corner
+   pin_order: PASS, both edges match doc/pins
+   signoff: own checks check-floorplan scan-sim xcheck measure pins-check, status 0
+
+and the ECO revision, applied to that run's final database::
+
+   figures: ... power_mw=57.021 period_ns=12.475 setup_slack_ns=0.35152 hold_slack_ns=0.091567 ...
+   SIGNOFF PASS cocoa_exc_eco: 31 passed; not applicable: rebuilt, levels, faults
+   count_eco: 358 added, 0 moved, 55 removed, 0 resized
+   count_eco: PASS, 358 instances added and moved, limit 400
+   eco-own-checks: eco-count eco-check-macros eco-check-floorplan eco-pins-check eco-scan-sim eco-xcheck eco-measure, status 0
+   signoff: base and ECO revisions, status 0
+
+Both proof steps, the patched RTL against the ECO's synthesis and that synthesis against the final
+netlist, were decided equivalent within ``eco-signoff``. Every figure of the record matched (17 of 17 items). E32 then ran ``signoff run signoff/cocoa_exc_eco.toml
+--release -j 8`` in the same clone::
+
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  slack        48 of 48 items passed, 362 s
+   PASS  clocks       16 of 16 items passed, 544 s
+   PASS  frozen       4 of 4 items passed, 608 s
+   PASS  lvs          11 of 11 items passed, 1816 s
+   PASS  drc          3 of 3 items passed, 3054 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cocoa_exc_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+It took 51 minutes. With R30, both revisions pass the release run at d302336.

@@ -550,10 +550,40 @@ area the standard-cell area without macros.
      - 0
      - 39,342
      - 536,731
+   * - R31 base, ``make signoff`` from a clean checkout of the release commit, with the locked limits beside it
+     - d302336
+     - GDS, sign-off PASS (30 passed, lock and record among them), own checks PASS; 117 minutes
+     - 0.92
+     - 0.00
+     - 0.092
+     - 0
+     - 0
+     - 39,342
+     - 536,731
+   * - E31 ECO revision on R31, the same ``make signoff``
+     - d302336
+     - GDS of the ECO, sign-off PASS (31 passed), own checks and both proof steps PASS
+     - 0.35
+     - 0.00
+     - 0.092
+     - 0
+     - 0
+     - 358 added, 0 moved, 55 removed
+     - 539,537
+   * - E32 ECO revision, ``signoff run --release`` in the checkout of R31 and E31
+     - d302336
+     - sign-off PASS (31 passed, record within 2%)
+     - 0.35
+     - 0.00
+     - 0.092
+     - 0
+     - 0
+     - 358 added, 0 moved, 55 removed
+     - 539,537
 
 Records: *Trial netlist* (T1 to T3), *First routed pass* (R1 layout), *First whole sign-off* (R1 and R2),
 *Closing the layout misses* (R3 and R4), *ECO on the routed base* (E1 and E2), *Sign-off from a clean
 checkout* (R5 to R7), *Re-planning the ECO's loop* (E3 to E8) and *Headroom for the ECO in the base*
 (E10 to E15, R11 to R13), *Power at the SRAM clocks* (R14 to R25, E16 to E25) and *The bunch clock as a
-designed trunk* (C1 to C9, K1 to K37, R26 to R28, E28). R8 to R10, E8 and E9
+designed trunk* (C1 to C9, K1 to K43, R26 to R28, E28). R8 to R10, E8 and E9
 are summed up in *Release notes*.
