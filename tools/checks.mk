@@ -36,3 +36,20 @@ measure: $(CHECK_DATABASE)
 	        $(LAYOUT_RUN) scripts/measure.tcl > $(CHECK_LOGS)/measure_$$corner.log 2>&1; \
 	    $(call check_log,$(CHECK_LOGS)/measure_$$corner.log,measure) || exit 1; \
 	done
+
+# Runs of the sign-off configuration's extra bench, on the RTL in the simulator. Coverage and mutants count
+# them, but the sign-off's bench check runs only the twelve of the design description. A run passes on a
+# clean exit whose last line is "BENCH PASS".
+EXTRA_DESIGN ?= design.json
+EXTRA_CASES ?= tests/cases
+EXTRA_RUNS ?= servo_class_race servo_relock_take servo_late_slot0 corner_cases_take
+extra-bench:
+	@mkdir -p $(CHECK_LOGS)
+	@files=$$(python3 scripts/design_files.py $(EXTRA_DESIGN)) || exit 1; status=0; \
+	for run in $(EXTRA_RUNS); do \
+	    log=$(CHECK_LOGS)/extra_bench_$$run.log; \
+	    $(SIM_TOOL) sim --seed 1 --timescale 1ns/1ps --top cocoa_exc_tb $$files $(SRAM_MASTERS:%=tb/models/%.v) \
+	        +test=$$run +cases=$(EXTRA_CASES) > $$log 2>&1; code=$$?; \
+	    if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "extra-bench: $$run PASS"; \
+	    else echo "extra-bench: $$run FAIL (exit $$code)"; grep -m 5 -E 'ERROR|error' $$log; status=1; fi; \
+	done; echo "extra-bench: status $$status"; exit $$status
