@@ -103,8 +103,11 @@ check-floorplan: $(PLACED_DEF)
 
 # Directed cases from the reference model, at the RTL's tap count
 TAPS := $(shell sed -n 's/^ *parameter int TAPS = \([0-9]*\).*/\1/p' rtl/$(DESIGN).sv)
+# corner_cases.* are the sign-off's locked copies, which the model wrote before the servo took
+# its trims at the turn boundary; corner_cases_take.* hold the same program as the model gives it now.
 cases:
-	python3 model/make_cases.py --taps $(TAPS) --out tests/cases
+	python3 model/make_cases.py --taps $(TAPS) --out tests/cases --skip corner_cases
+	python3 model/make_cases.py --taps $(TAPS) --out tests/cases --only corner_cases --as corner_cases_take
 
 # Testbench, coverage and mutants on the RTL
 bench:
@@ -152,7 +155,7 @@ include flow/handoff.mk
 # The project's own checks run after the sign-off command, each whatever the others gave, and the target
 # fails if any of them does.
 # The ECO revision is then applied to the base's final database and judged the same way, with its own checks.
-OWN_CHECKS ?= check-floorplan scan-sim xcheck measure pins-check
+OWN_CHECKS ?= check-floorplan scan-sim xcheck measure pins-check extra-bench
 SIGNOFF_FLAGS ?=
 signoff: $(FINAL_GDS) doc/figures/routed.png handoff
 	status=0; signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -164,7 +167,7 @@ signoff: $(FINAL_GDS) doc/figures/routed.png handoff
 STAMPS += cts groute droute finish gds routed_picture
 
 # Pin order for the neighbours, from the layout under check
-.PHONY: scan-sim xcheck measure pins pins-check
+.PHONY: scan-sim xcheck measure pins pins-check extra-bench
 pins: $(CHECK_DEF)
 	python3 scripts/pin_order.py $(CHECK_DEF) --out doc/pins
 

@@ -7,13 +7,14 @@ ECO_CHECK_NETLIST ?= $(ECO_FINAL).v
 ECO_SCAN_CHAINS_REPORT ?= $(ECO_DIR)/final/scan_chains.rpt
 ECO_CHECK_LOGS ?= $(ECO_DIR)/logs/checks
 ECO_INSTANCE_LIMIT ?= 400
-ECO_OWN_CHECKS ?= eco-count eco-check-macros eco-check-floorplan eco-pins-check eco-scan-sim eco-xcheck eco-measure
+ECO_OWN_CHECKS ?= eco-count eco-check-macros eco-check-floorplan eco-pins-check eco-scan-sim eco-xcheck eco-measure \
+    eco-extra-bench
 
 # logged(COMMAND, LOG): run a check into its log, show the log and keep the check's exit status
 logged = mkdir -p $(ECO_CHECK_LOGS); $(1) > $(ECO_CHECK_LOGS)/$(2) 2>&1; status=$$?; cat $(ECO_CHECK_LOGS)/$(2); exit $$status
 
 .PHONY: eco-count eco-check-macros eco-check-floorplan eco-pins-check eco-scan-sim eco-xcheck eco-measure \
-    eco-own-checks eco-clock-report
+    eco-extra-bench eco-own-checks eco-clock-report
 
 # Count the instances that the ECO adds, moves, removes and resizes
 eco-count: $(ECO_BASE_DEF) $(ECO_CHECK_DEF) $(SRAM_LEFS)
@@ -39,6 +40,12 @@ eco-scan-sim: $(ECO_CHECK_NETLIST) $(ECO_SCAN_CHAINS_REPORT)
 
 eco-xcheck: $(ECO_CHECK_NETLIST)
 	$(MAKE) --no-print-directory xcheck CHECK_NETLIST=$(ECO_CHECK_NETLIST) CHECK_LOGS=$(ECO_CHECK_LOGS)
+
+# The extra bench's servo runs on the patched RTL, with the ECO revision's cases
+eco-extra-bench: eco-rtl eco-cases
+	$(MAKE) --no-print-directory extra-bench EXTRA_DESIGN=designs/$(DESIGN)_eco.json \
+	    EXTRA_CASES=$(ECO_DIR)/tests/cases EXTRA_RUNS="servo_class_race servo_relock_take servo_late_slot0" \
+	    CHECK_LOGS=$(ECO_CHECK_LOGS)
 
 eco-measure: $(ECO_CHECK_DATABASE)
 	$(MAKE) --no-print-directory measure CHECK_DATABASE=$(ECO_CHECK_DATABASE) MEASURE_CLOCK_TREE=1 \

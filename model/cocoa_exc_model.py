@@ -13,12 +13,6 @@ PRBS_MASK = (1 << 31) - 1
 K_MAX = 17
 TAIL_SLOTS = 90
 
-# Slot 0 reaches the scaler six slots after the pipeline starts it, and a servo result
-# is pending four clocks after its turn closes. The scaler therefore takes a result whose
-# turn closed up to four slots after the start, which the model does in the fifth slot,
-# before that slot's own close.
-SCALER_SLOTS = 5
-
 # register offsets
 ID = 0x000
 FABRIC_STATUS = 0x004
@@ -399,18 +393,21 @@ class CocoaExcModel:
             marked = self.staged.copy()
             if self.staged_seed_written:
                 seed = self.staged.seed
-        self.boundaries.append({"take": absolute + SCALER_SLOTS, "due": absolute + LOOKAHEAD,
-                                "marked": marked, "written": list(self.staged_amplitude_written),
-                                "amplitude": None, "seed": seed, "discarded": False})
+        boundary = {"due": absolute + LOOKAHEAD, "marked": marked,
+                    "written": list(self.staged_amplitude_written), "amplitude": None,
+                    "seed": seed, "discarded": False}
+        self.boundaries.append(boundary)
+        self.take_amplitudes(boundary)
         if marked is not None:
             self.staged_amplitude_written = [False] * 4
             self.staged_seed_written = False
 
     def take_amplitudes(self, boundary):
-        """Slot 0 reaches the scaler, which loads the class amplitudes.
+        """The class amplitudes that apply from the boundary on.
 
         A written amplitude of the commit wins over a pending servo result.
-        The servo and SERVO_AMPLITUDE see the new values from here on.
+        The servo and SERVO_AMPLITUDE see the new values from here on, and a
+        result computed after the boundary waits for the next one.
         """
         amplitude = list(self.amplitude_register)
         written = boundary["written"] if boundary["marked"] is not None else [False] * 4
@@ -548,9 +545,6 @@ class CocoaExcModel:
         if running and absolute + LOOKAHEAD >= self.noise_start \
                 and (count + LOOKAHEAD) % SLOTS == 0:
             self.take_boundary(absolute)
-        for boundary in self.boundaries:
-            if boundary["amplitude"] is None and boundary["take"] <= absolute:
-                self.take_amplitudes(boundary)
         marked = None
         while self.boundaries and self.boundaries[0]["due"] <= absolute:
             taken = self.apply_boundary(self.boundaries.pop(0))
@@ -680,7 +674,7 @@ def run_scenario(scenario, taps=32, eco=False, land=6):
     """Run a scenario and return the model and the expected result of each op.
 
     Each bridge access is applied at the slot at which it lands, land slots
-    after the op starts. A mask write acts on the noise pipeline, which runs
+    after the op starts, or the op's own land where a case times it to a clock. A mask write acts on the noise pipeline, which runs
     LOOKAHEAD slots ahead, so the model applies it that much later in its own
     slot order. A commit is taken where the pipeline starts slot 0.
     """
@@ -694,7 +688,9 @@ def run_scenario(scenario, taps=32, eco=False, land=6):
         if op["kind"] in RESETS or op["kind"] == "hreset":
             by_slot.setdefault(op["slot"], []).append((index, op, "reset"))
         if op["kind"] in ("write", "write_error", "read", "poll", "hreset", "clear_probe"):
-            by_slot.setdefault(op["slot"] + land, []).append((index, op, "access"))
+            # a race with the turn's close names the slot at which the access lands
+            by_slot.setdefault(op["slot"] + op.get("land", land), []).append(
+                (index, op, "access"))
 
     def access(index, op, absolute):
         kind = op["kind"]

@@ -105,10 +105,12 @@ class Case:
     # bus operations
 
     def op(self, slot, kind, address=0, data=0, size=2, mask=0xFFFFFFFF, fine=0,
-           chain=False, clocks=4):
-        self.ops.append({"slot": slot, "kind": kind, "address": address, "data": data,
-                         "size": size, "mask": mask, "fine": fine, "chain": chain,
-                         "clocks": clocks})
+           chain=False, clocks=4, land=None):
+        op = {"slot": slot, "kind": kind, "address": address, "data": data, "size": size,
+              "mask": mask, "fine": fine, "chain": chain, "clocks": clocks}
+        if land is not None:
+            op["land"] = land
+        self.ops.append(op)
         return slot + SPACING
 
     def write(self, slot, address, data, size=2, fine=0):
@@ -870,6 +872,115 @@ def counter_saturation(case):
     case.read(slot, m.RELOCK_COUNT)
 
 
+# Races of the servo with the turn's close. A write timed to a clock lands, on the bench's
+# clocks, CLOSE_RACE_SLOTS slots after its op starts: in the phase 1 clock of slot 0 or the
+# phase 0 clock of slot 1, after the close, which the model takes as a landing in slot 1.
+CLOSE_RACE_SLOTS = 7
+CLOSE_RACE_FINE = 92
+
+
+def around_zero_off(slot_class):
+    """Every slot in a class but the twelve on each side of slot 0, so that a relock near slot 0
+    discards no gated slot, no PRBS draw becomes unknown and every kick is checked."""
+    return train(12, SLOTS - 24, slot_class)
+
+
+def close_race(case, turn, address, data):
+    """A write that the bunch side takes in the clock after the close, or the one after it."""
+    case.op(case.at(turn, 1) - CLOSE_RACE_SLOTS, "write", address, data,
+            fine=CLOSE_RACE_FINE, land=CLOSE_RACE_SLOTS)
+
+
+def servo_class_race(case):
+    """SERVO_CONTROL.class written just after a turn closes: the trim goes to the class that
+    the close saw, computed from that class's amplitude."""
+    mask = {slot: 1 if slot // 4 % 2 == 0 else 3 for slot in range(SLOTS)}
+    case.unlocked(mask, kick_mode=2)
+    for _ in range(7):
+        case.turn(kick_mode=2, every=3)
+    case.run(40, tag=0, marker=True, kick_mode=2)
+    slot = case.writes(case.at(0, 100), [(m.SERVO_TARGET_LO, m.MASK32),
+                                         (m.SERVO_TARGET_HI, 0xFFF), (m.SERVO_STEP, 800)])
+    slot = case.writes(slot, case.settings_writes(case.coefficients(),
+                                                  {1: (10000, 0), 3: (24000, 1)}, delay=2))
+    case.write(slot, m.COMMIT, 1)
+    # class 3 closes turn 2, and the write of class 1 lands just after the close
+    case.write(case.at(1, 1000), m.SERVO_CONTROL, 0x31)
+    close_race(case, 2, m.SERVO_CONTROL, 0x11)
+    servo_reads(case, case.at(3, 1000))
+    slot = case.write(case.at(3, 1200), m.SERVO_CONTROL, 0x30)
+    servo_reads(case, slot)
+    # class 3 closes turn 5, and the write of class 0 lands just after the close
+    case.write(case.at(4, 1000), m.SERVO_CONTROL, 0x31)
+    close_race(case, 5, m.SERVO_CONTROL, 0x01)
+    servo_reads(case, case.at(6, 1000))
+    slot = case.write(case.at(6, 1200), m.SERVO_CONTROL, 0x30)
+    servo_reads(case, slot)
+    slot = case.write(slot, m.SERVO_CONTROL, 0x10)
+    servo_reads(case, slot)
+
+
+def servo_relock_take(case):
+    """A relock to count 0 a few slots after the noise pipeline's turn boundary: the close
+    computes its trim from the amplitude that applies from that boundary on, and the trim
+    waits for the next boundary."""
+    case.unlocked(around_zero_off(1), kick_mode=2)
+    style = {"kick_mode": 2, "every": 2, "position_shift": 5}
+    # turn 2 ends at 3560, turn 5 at 3557
+    for turn in range(8):
+        case.turn(length={2: 3560, 5: 3557}.get(turn, SLOTS), **style)
+    case.run(40, tag=0, marker=True, kick_mode=2)
+    slot = case.writes(case.at(0, 100), [(m.SERVO_CONTROL, 0x10), (m.SERVO_TARGET_LO, 0),
+                                         (m.SERVO_STEP, 1000)])
+    slot = case.writes(slot, case.settings_writes(case.coefficients(), {1: (20000, 0)},
+                                                  delay=4))
+    case.write(slot, m.COMMIT, 1)
+    # on for the close at the start of turn 2, which leaves 19,000 pending
+    case.write(case.at(1, 1000), m.SERVO_CONTROL, 0x11)
+    case.write(case.at(2, 1000), m.SERVO_STEP, 300)
+    servo_reads(case, case.at(2, 1200))
+    servo_reads(case, case.in_turn(3, 1000))
+    servo_reads(case, case.in_turn(4, 1000))
+    # a commit of class 1 taken at the boundary of turn 5, four slots before its end
+    slot = case.writes(case.in_turn(5, 200), case.settings_writes(classes={1: (15000, 0)}))
+    case.write(slot, m.COMMIT, 1)
+    servo_reads(case, case.in_turn(6, 1000), 0xC)
+    slot = servo_reads(case, case.in_turn(7, 1000))
+    case.write(slot, m.SERVO_CONTROL, 0x10)
+
+
+def servo_late_slot0(case):
+    """Slot 0's sample one clock late, with its turn marker and without: the turn closes once,
+    with its own sum."""
+    case.unlocked(around_zero_off(1), kick_mode=2)
+    style = {"kick_mode": 2, "position_shift": 6}
+    case.turn(**style)
+    case.turn(**style)
+    # slot 0 of turn 2 comes one clock late with its marker
+    case.turn([(0, 1, {"late": True})], **style)
+    case.turn(**style)
+    # slot 0 of turn 4 comes one clock late without a marker
+    case.turn_starts.append(case.length)
+    case.run(1, tag=0, late=True, **style)
+    case.run(SLOTS - 1, tag=1, **style)
+    case.turn(**style)
+    case.run(40, tag=0, marker=True, kick_mode=2)
+    slot = case.writes(case.at(0, 100), [(m.SERVO_CONTROL, 0x10), (m.SERVO_STEP, 700)])
+    slot = case.writes(slot, case.settings_writes(case.coefficients(), {1: (20000, 0)},
+                                                  delay=3))
+    case.write(slot, m.COMMIT, 1)
+    model = case.preview(case.taps, case.eco)
+    for turn in (2, 4):
+        total = closed_sum(model, case, turn)
+        assert total > 0, (turn, total)
+        slot = case.writes(case.at(turn - 1, 1000), [(m.SERVO_TARGET_HI, (total - 1) >> 32),
+                                                     (m.SERVO_TARGET_LO, (total - 1) & m.MASK32),
+                                                     (m.SERVO_CONTROL, 0x11)])
+        servo_reads(case, case.at(turn, 1000))
+        slot = case.write(case.at(turn, 1200), m.SERVO_CONTROL, 0x10)
+        servo_reads(case, case.at(turn + 1, 1000))
+
+
 CASES = [
     ("workload", workload),
     ("limiter_gain", limiter_gain),
@@ -883,6 +994,9 @@ CASES = [
     ("clear_access", clear_access),
     ("ahb_protocol", ahb_protocol),
     ("corner_cases", corner_cases),
+    ("servo_class_race", servo_class_race),
+    ("servo_relock_take", servo_relock_take),
+    ("servo_late_slot0", servo_late_slot0),
 ]
 
 # output files
@@ -994,14 +1108,21 @@ def main():
     parser.add_argument("--taps", type=int, default=32)
     parser.add_argument("--seed", type=int, default=2024)
     parser.add_argument("--only", help="one case by name")
+    parser.add_argument("--skip", action="append", default=[], help="a case not to write")
+    parser.add_argument("--as", dest="rename", help="with --only, the name to write it under")
     arguments = parser.parse_args()
+    if arguments.rename and not arguments.only:
+        parser.error("--as needs --only")
     command = "model/make_cases.py" + (" --eco" if arguments.eco else "")
+    if arguments.rename:
+        command += " --only %s --as %s" % (arguments.only, arguments.rename)
     os.makedirs(arguments.out, exist_ok=True)
     for index, (name, function) in enumerate(CASES):
-        if arguments.only and name != arguments.only:
+        if arguments.only and name != arguments.only or name in arguments.skip:
             continue
         case, model, results = build(name, function, arguments.seed + index, arguments.taps,
                                      arguments.eco)
+        name = arguments.rename or name
         write_hex(os.path.join(arguments.out, name + ".prog.hex"), program_words(case), 16,
                   command)
         write_hex(os.path.join(arguments.out, name + ".ops.hex"), op_words(case, results), 32,

@@ -249,6 +249,8 @@ module cocoa_exc #(
     logic        noise_restart;
     logic        noise_mark;
     logic        drop;
+    logic        turn_start;
+    logic        turn_close;
 
     slot_timer u_slot_timer (
         .clk            (clk),
@@ -265,6 +267,8 @@ module cocoa_exc #(
         .noise_restart  (noise_restart),
         .noise_mark     (noise_mark),
         .commit_taken   (commit_taken),
+        .turn_start     (turn_start),
+        .turn_close     (turn_close),
         .drop           (drop),
         .relock_event   (relock_event)
     );
@@ -403,6 +407,8 @@ module cocoa_exc #(
         .in_class            (word_class),
         .in_mark             (word_mark),
         .in_keep             (word_keep),
+        .turn_start          (turn_start),
+        .commit_taken        (commit_taken),
         .sum_blowup          (sum_blowup),
         .sum_gap             (sum_gap),
         .stg_amp             (stg_amp),
@@ -430,8 +436,7 @@ module cocoa_exc #(
         .rst_n           (rst_n),
         .test_mode       (test_mode),
         .slot_phase      (slot_phase),
-        .slot_count      (slot_count),
-        .locked          (locked),
+        .turn_close      (turn_close),
         .in_valid_q      (in_valid_q),
         .in_tag_q        (in_tag_q),
         .in_position_q   (in_position_q),

@@ -5,8 +5,7 @@ module emittance_servo (
     input  logic        rst_n,
     input  logic        test_mode,
     input  logic        slot_phase,
-    input  logic [11:0] slot_count,
-    input  logic        locked,
+    input  logic        turn_close,
 
     // sample and noise entry at the input point
     input  logic        in_valid_q,
@@ -34,7 +33,6 @@ module emittance_servo (
 
     // Square the position of every counted sample
     logic        counted;
-    logic        turn_close;
     logic [30:0] square;
 
     assign counted = in_valid_q
@@ -42,7 +40,6 @@ module emittance_servo (
                   && in_tag_q == noise_slot
                   && noise_class == servo_class
                   && servo_class != 2'd0;
-    assign turn_close = !slot_phase && locked && slot_count == 12'd0;
     assign square = 31'($signed(in_position_q) * $signed(in_position_q));
 
     logic [30:0] square_q;
@@ -73,6 +70,19 @@ module emittance_servo (
         .gated_clk   (gclk_close)
     );
 
+    // Take every input of the trim in the clock of the close: the class, its
+    // amplitude from the latest turn boundary on, enable, step, target and limits.
+    // The limits are applied here, and the sum's comparison picks one of three.
+    logic [43:0]        target_q;
+    logic [15:0]        raised_q;
+    logic [15:0]        lowered_q;
+    logic [15:0]        present_q;
+    logic [16:0]        raised;
+    logic signed [17:0] lowered;
+
+    assign raised = 17'(servo_amplitude) + 17'(servo_step);
+    assign lowered = $signed(18'(servo_amplitude)) - $signed(18'(servo_step));
+
     always_ff @(posedge gclk_close or negedge rst_n) begin
         if (!rst_n) begin
             close_enable_q <= 1'b0;
@@ -81,6 +91,13 @@ module emittance_servo (
             close_enable_q <= servo_enable && servo_class != 2'd0;
             close_class_q <= servo_class;
         end
+    end
+
+    always_ff @(posedge gclk_close) begin
+        target_q <= servo_target;
+        raised_q <= (raised > 17'(servo_max)) ? servo_max : raised[15:0];
+        lowered_q <= (lowered < $signed(18'(servo_min))) ? servo_min : lowered[15:0];
+        present_q <= servo_amplitude;
     end
 
     // Accumulate the turn and close it at slot 0
@@ -120,13 +137,10 @@ module emittance_servo (
         end
     end
 
-    // Compare with the target and step the applied amplitude
+    // Compare the closed sum with the target
     logic               compare_pulse_q;
     logic               below_q;
     logic               above_q;
-    logic [16:0]        raised_q;
-    logic signed [17:0] lowered_q;
-    logic [15:0]        present_q;
     logic               gclk_compare;
 
     clock_gate u_cg_compare (
@@ -137,22 +151,19 @@ module emittance_servo (
     );
 
     always_ff @(posedge gclk_compare) begin
-        below_q <= servo_sum < servo_target;
-        above_q <= servo_sum > servo_target;
-        raised_q <= 17'(servo_amplitude) + 17'(servo_step);
-        lowered_q <= $signed(18'(servo_amplitude)) - $signed(18'(servo_step));
-        present_q <= servo_amplitude;
+        below_q <= servo_sum < target_q;
+        above_q <= servo_sum > target_q;
     end
 
-    // Clamp the result and hold it until a turn boundary takes it
+    // Pick the result and hold it until a turn boundary takes it
     logic        clamp_pulse_q;
     logic [15:0] trimmed;
 
     always_comb begin
         if (below_q) begin
-            trimmed = (raised_q > 17'(servo_max)) ? servo_max : raised_q[15:0];
+            trimmed = raised_q;
         end else if (above_q) begin
-            trimmed = (lowered_q < $signed(18'(servo_min))) ? servo_min : lowered_q[15:0];
+            trimmed = lowered_q;
         end else begin
             trimmed = present_q;
         end

@@ -16,6 +16,10 @@ module noise_scaler (
     input  logic [20:0] sum_blowup,
     input  logic [20:0] sum_gap,
 
+    // turn boundary: the pipeline starts slot 0, with a commit or without
+    input  logic        turn_start,
+    input  logic        commit_taken,
+
     // staged class settings
     input  logic [47:0] stg_amp,
     input  logic [2:0]  stg_amp_written,
@@ -122,7 +126,41 @@ module noise_scaler (
         assign side_slot_q[k] = slot_q;
     end
 
-    // Load the class settings with the mark, and a servo result at slot 0
+    // Decide the class amplitudes at the turn boundary: a written amplitude of the
+    // commit taken there wins over a pending servo result for the same class. The
+    // servo and SERVO_AMPLITUDE read them from the next clock on.
+    logic [15:0] next_amp_q [1:3];
+    logic        gclk_next;
+
+    assign servo_taken = turn_start && servo_pending;
+
+    // The gate stays open in reset, as the side registers' gates do.
+    clock_gate u_cg_next (
+        .clk         (clk),
+        .enable      ((turn_start && (commit_taken || servo_pending)) || !rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (gclk_next)
+    );
+
+    always_ff @(posedge gclk_next or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int c = 1; c <= 3; c++) begin
+                next_amp_q[c] <= 16'd0;
+            end
+        end else begin
+            for (int c = 1; c <= 3; c++) begin
+                if (commit_taken && stg_amp_written[c-1]) begin
+                    next_amp_q[c] <= stg_amp[16*(c-1) +: 16];
+                end else if (servo_taken && servo_pending_class == 2'(c)) begin
+                    next_amp_q[c] <= servo_value;
+                end
+            end
+        end
+    end
+
+    assign servo_amplitude = (servo_class == 2'd0) ? 16'd0 : next_amp_q[servo_class];
+
+    // Apply the amplitudes from slot 0 on, and the filter choice with the mark
     localparam int LAST = SIDE - 1;
 
     logic        sums_ready;
@@ -139,16 +177,14 @@ module noise_scaler (
     assign side_class = side_class_q[LAST];
     assign side_mark = side_mark_q[LAST];
     assign boundary = sums_ready && side_slot == 12'd0;
-    assign servo_taken = boundary && servo_pending;
 
     clock_gate u_cg_settings (
         .clk         (clk),
-        .enable      ((sums_ready && side_mark) || servo_taken || !rst_n),
+        .enable      (boundary || !rst_n),
         .test_enable (test_mode),
         .gated_clk   (gclk_settings)
     );
 
-    // A written amplitude wins over a servo result for the same class
     always_ff @(posedge gclk_settings or negedge rst_n) begin
         if (!rst_n) begin
             for (int c = 1; c <= 3; c++) begin
@@ -157,19 +193,13 @@ module noise_scaler (
             filter_q <= 3'd0;
         end else begin
             for (int c = 1; c <= 3; c++) begin
-                if (side_mark && stg_amp_written[c-1]) begin
-                    amp_q[c] <= stg_amp[16*(c-1) +: 16];
-                end else if (servo_taken && servo_pending_class == 2'(c)) begin
-                    amp_q[c] <= servo_value;
-                end
+                amp_q[c] <= next_amp_q[c];
             end
             if (side_mark) begin
                 filter_q <= stg_filter;
             end
         end
     end
-
-    assign servo_amplitude = (servo_class == 2'd0) ? 16'd0 : amp_q[servo_class];
 
     // Take the filter sums
     logic               sum_pulse_q;

@@ -16,6 +16,8 @@ module slot_timer (
     output logic        noise_restart,
     output logic        noise_mark,
     output logic        commit_taken,
+    output logic        turn_start,
+    output logic        turn_close,
     output logic        drop,
     output logic        relock_event
 );
@@ -48,8 +50,13 @@ module slot_timer (
     assign may_run = (locked_q || in_turn_q) && clear_done;
     assign noise_start = !slot_phase && may_run && (group_start || (running_q && !relock_event));
 
-    // Take a pending commit with slot 0
-    assign commit_taken = noise_start && lookahead_slot == 12'd0 && commit_pending;
+    // The turn boundary: the pipeline starts slot 0, and takes a pending commit with it
+    assign turn_start = noise_start && lookahead_slot == 12'd0;
+    assign commit_taken = turn_start && commit_pending;
+
+    // The servo's turn closes where slot 0 starts, by the count or by a relock from
+    // another count. A sample in phase 1 of slot 0 keeps slot 0 and closes nothing.
+    assign turn_close = !slot_phase && locked_q && slot_count == 12'd0 && !(phase_q && count_q == 12'd0);
     assign noise_mark = commit_taken;
 
     // Advance phase and count

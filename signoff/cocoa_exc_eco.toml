@@ -4,6 +4,17 @@ include = "signoff/cocoa_exc.limits.toml"
 name = "cocoa_exc_eco"
 design = "designs/cocoa_exc_eco.json"
 
+# Directed cases beyond the twelve runs that a bench may hold: the servo's races with the
+# turn's close
+[[extra_bench]]
+top = "cocoa_exc_tb"
+files = ["tb/models/sky130_fd_sc_hd__sdlclkp_2.v", "tb/cocoa_exc_tb_pkg.sv", "tb/north_driver.sv",
+         "tb/south_monitor.sv", "tb/ahb_manager.sv", "tb/cocoa_exc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=servo_class_race +cases=build/eco/tests/cases",
+            "+test=servo_relock_take +cases=build/eco/tests/cases",
+            "+test=servo_late_slot0 +cases=build/eco/tests/cases"]
+
 # Modes
 [[mode]]
 name = "func"
