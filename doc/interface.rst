@@ -286,7 +286,11 @@ Servo update against an AHB write or commit of the same amplitude
    that loads the amplitude of the servo class applies the written value and
    discards a pending servo result. A commit that does not load it, or no
    commit, lets a pending result apply. A result computed after a boundary
-   waits for the next one.
+   waits for the next one. ``STATUS.servo_pending`` rises 4 bunch clocks
+   after a turn closes. A trim or a committed class amplitude is taken in
+   the clock in which the noise pipeline starts slot 0, and
+   ``SERVO_AMPLITUDE`` and ``servo_pending`` change 1 bunch clock later. It
+   reaches the scaler with slot 0, 13 bunch clocks after that start.
 
 Staged settings against the turn boundary
    A commit is taken at the clock in which the noise pipeline starts slot 0
@@ -298,17 +302,21 @@ Staged settings against the turn boundary
 
 Transfers in flight when a reset asserts
    ``bunch_rst_n``: a transfer waiting on the bridge completes with ERROR
-   once the fabric side sees the bunch domain not ready, within four
-   ``hclk`` cycles. A write that the bunch side had already made is erased
-   by the reset and the memory clear, so no write survives a bunch reset.
+   at the fifth ``hclk`` edge after ``bunch_rst_n`` asserts, or the sixth
+   where the assertion falls within the ready synchronizer's setup window:
+   two edges of synchronizer, then the two-cycle ERROR. A write that the
+   bunch side had already made is erased by the reset and the memory clear,
+   so no write survives a bunch reset.
 
    ``hresetn``: the AHB transfer is abandoned with the manager, which is in
-   reset too. A write that the bunch side had already taken from the bridge
-   lands whole. One that it had not taken never lands. No write lands in
-   part, because the bridge's address and data registers have no reset and
-   do not change during the reset, and the bunch side copies a request when
-   it takes it. After ``hresetn`` ends, the next transfer may start while a
-   taken one is still in the bunch domain, and it is served after it.
+   reset too. A write whose request had reached the bunch side's
+   synchronizer before ``hresetn`` asserted is taken, up to two bunch clocks
+   later, and lands whole. Any other write in flight never lands. No write
+   lands in part, because the bridge's address and data registers have no
+   reset and do not change during the reset, and the bunch side copies a
+   request when it takes it. After ``hresetn`` ends, the next transfer may
+   start while a taken one is still in the bunch domain, and it is served
+   after it.
 
    Both together: nothing lands.
 
@@ -345,8 +353,9 @@ Resets
        bridge's view of the reset
      - Two clocks of synchronizer, then the memory clear of 1,024 clocks.
        The first sample taken is the one presented at the third rising edge
-       of ``bunch_clk`` after ``bunch_rst_n`` rises, and samples at the first
-       two edges are lost.
+       of ``bunch_clk`` after ``bunch_rst_n`` rises, or at the fourth where
+       the release falls within the synchronizer's recovery window before
+       the first edge. Samples at the edges before it are lost.
        Kicks pass with zero noise from the first sample. Bunch-domain AHB
        accesses get ERROR until ``FABRIC_STATUS.bunch_ready`` is 1
    * - ``hresetn`` alone

@@ -117,14 +117,19 @@ the timer. A relock
 - sets the count to 0 for a turn marker and keeps it for a sample without one,
 - moves the phase to the sample,
 - adds one to ``RELOCK_COUNT``,
-- discards the look-ahead slots in the noise pipeline: their history words
-  are not written back and they get no noise,
+- discards the look-ahead slots in the noise pipeline and the slot of the
+  sample that causes it: their history words are not written back and they
+  get no noise,
 - restarts the noise pipeline as after the first lock, and
 - if the phase moved, drops the samples in the delay line and the limiter.
 
 A discarded slot has drawn its PRBS bit if it was gated, and the bit is not
-taken back. The sample that causes a relock gets no noise and is not counted
-as a tag mismatch. A relock to count 0 also closes the servo's turn.
+taken back. Every slot that the pipeline started before the relock's clock
+has drawn its bit, and in that clock it starts only the slot of the new
+count, as the restart below gives. The sample that causes a relock gets no
+noise and is not counted as a tag mismatch. A relock that starts slot 0
+anew, from another count, also closes the servo's turn; a sample in phase 1
+of slot 0 keeps slot 0 and closes none.
 
 After a lock or relock at count 0, slots 0 to ``LOOKAHEAD`` - 1 of that turn
 get no noise processing: no PRBS bit, no history update and zero noise. The
@@ -141,7 +146,9 @@ sample and its noise reach the limiter together, the noise is used only if
 the sample's tag equals that slot number. Otherwise the noise is zero, and
 ``TAG_MISMATCH_COUNT`` counts the event. Samples that arrive while no noise is
 available (unlocked, or within the first ``LOOKAHEAD`` slots after a lock) are
-not counted.
+not counted. A sample reaches the limiter, and its tag is checked, three bunch
+clocks before its kick leaves, so a relock that drops it from that clock on
+leaves its mismatch counted.
 
 Settings and the turn boundary
 ------------------------------
@@ -155,7 +162,10 @@ The commit is sampled once, at the moment the noise pipeline starts slot 0
 of a turn. If a commit is pending then, that slot carries an *apply* mark
 through every stage. Each unit loads its staged settings when the marked slot
 reaches it, so every slot from slot 0 of that turn on sees the new set in
-every unit, and every slot before it the old set. The mark survives a relock.
+every unit, and every slot before it the old set. The mark survives a
+relock: it keeps its place in the pipeline, and reaches the delay line and
+the limiter with the slot that enters the delay line when the discarded slot
+would have.
 A commit that arrives after the noise pipeline has started slot 0 waits for
 the next turn, and so does a commit in a turn whose slot 0 the pipeline never
 starts, such as the turn of a relock to 0. The noise pipeline starts no slot 0
@@ -169,7 +179,8 @@ ERROR response and changes nothing. Reads are allowed.
 
 A class amplitude, and the PRBS seed, are loaded by a commit only if software
 wrote them since the previous commit. Every other staged setting is loaded at
-every commit. A staged value always reads back as written.
+every commit. A staged value reads back as written, except ``LIMITER.k``,
+which reads back as stored.
 
 Delay line
 ~~~~~~~~~~
@@ -188,10 +199,13 @@ The servo watches the incoming samples, before the delay line. It adds
 ``position^2`` of every valid sample whose noise is available, whose tag
 matches its noise slot and whose class is ``SERVO_CONTROL.class``. The sum of
 a turn closes when slot 0 of the next turn enters the delay line, with or
-without a sample, and ``SERVO_SUM`` then shows it.
+without a sample, and ``SERVO_SUM`` then shows it. The first lock closes no
+turn. With ``SERVO_CONTROL.class`` at 0 a close computes no trim.
 
 If ``SERVO_CONTROL.enable`` is 1 when a turn closes, the servo computes a new
-amplitude from the currently applied amplitude ``A`` of the servo class::
+amplitude from the currently applied amplitude ``A`` of the servo class, which
+is the amplitude that applies from the latest turn boundary on. It takes the
+class, ``A``, the step, the target and the limits in the clock of the close::
 
    sum < target : A' = min(A + step, max)
    sum > target : A' = max(A - step, min)
@@ -202,6 +216,10 @@ pipeline, which is the start of the turn after next from the closed turn. A
 commit that loads the amplitude of the servo class at that boundary wins: it
 applies the written value and discards the pending result. A commit that does
 not load it leaves the trim in place. The servo settings are not staged.
+
+A pending trim belongs to the class that it was computed for. It applies to
+that class, and only a commit that loads that class's amplitude discards it.
+A new result replaces one still pending.
 
 A committed amplitude of 0 discards a pending trim, but an enabled servo
 computes its next trim from 0 and can raise the amplitude again one turn
