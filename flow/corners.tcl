@@ -37,9 +37,11 @@ set trunk_east_margin 60.0
 # five levels, 0.8 to 1.0 ns after the west group (K16), with bands 0.2 ns (K22)
 set east_band 800.0
 # Cells at each tap between the trunk and the regional tree: 0 lets the trunk drive the tree's first level
-# directly, which saves about 0.25 ns; a tap of one stage keeps its buffer. The first and the last east bands
-# reach their registers earlier than the second, which holds the capture registers (K23 against K24).
-set tap_stages {west 0 east_1 1 east_2 0 east_3 1}
+# directly, which saves about 0.25 ns; a tap of one stage keeps its buffer. The first east band reaches its
+# registers earlier than the second, which holds the capture registers (K23 against K24). The last band holds
+# only the gates of banks 3 and 6, whose SRAM clock pins came 0.22 ns later with a stage than without (run R32
+# against S6), when the second band's tree no longer held them back.
+set tap_stages {west 0 east_1 1 east_2 0 east_3 0}
 # Default width and three times the spacing on the trunk's nets: twice the width added capacitance, where the
 # wire's resistance was no part of the delay (K7, K8)
 set trunk_ndr clock_trunk
@@ -53,8 +55,12 @@ set gate_part_sinks 100000
 set gate_part_span 300.0
 # A root buffer that the tree builder puts under a gate is removed where it drives at most this many buffers,
 # which a gate drives within the buffers' input slew limit; gates that took registers or many buffers on
-# themselves broke the clock slew limits (R26)
-set collapse_loads 4
+# themselves broke the clock slew limits (R26). Eight loads take a stage off more gated trees, which the tap
+# trees are balanced against: on the same placement the second east band, where a scan chain's last flop is a
+# port register, came at 3.41 to 3.48 ns at ss against 3.71 to 3.77 with four, and the spread was 0.34 ns
+# against 0.84 (S8 against S6); with four that register was 0.56 ns after the port registers' mean at
+# sign-off, against a limit of 0.5 (R32).
+set collapse_loads 8
 # A tap's buffer, a clkbuf_16, takes on the loads of the builder's root buffer below it up to this many
 set tap_collapse_loads 12
 
