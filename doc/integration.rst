@@ -5,7 +5,7 @@ Cocoa-EXC is delivered as one hardened block, ``cocoa_exc``, for the
 damper's beam-processing chip, which carries four copies, one for each beam
 and plane. Each copy sits in the kick path between the feedback filter on
 its north edge and the kicker drive on its south edge, on a strip of
-5,073.80 by 1,158.72 um (die). Two revisions ship, the base and the ECO.
+5,077.48 by 1,158.72 um (die). Two revisions ship, the base and the ECO.
 They have the same outline, pins, supply straps, clock tree and macro
 placement, so either one fits the same place in the chip.
 
@@ -18,7 +18,8 @@ the limiter (see *Limiter in the two revisions*). Its RTL is the base RTL
 with ``eco/power_limiter.patch`` applied to a copy under ``build/eco/``,
 and its layout is the base's final database with the changed limiter cells
 patched in, placed and routed. The base's clock tree, macros and pins stay
-frozen.
+frozen. Both revisions carry the servo repair made after release 1.3
+(*Release notes*, *Since release 1.3*).
 
 .. list-table::
    :header-rows: 1
@@ -85,10 +86,10 @@ carry their antenna figures.
 
 Each Liberty file comes from a session that has only its own corner loaded,
 so the fast view carries the fast corner's clock-to-output. For
-``drive_kick[0]`` it is 4.12 ns at ss_100C_1v60, 2.19 ns at tt_025C_1v80
-and 1.43 ns at ff_n40C_1v95 at the first entry of its table (the least
-clock slew and load) in the base's views of run R29; it carries the clock
-tree's insertion, which release 1.3 lowers. The view is timed with its corner's
+``drive_kick[0]`` it is 4.33 ns at ss_100C_1v60, 2.30 ns at tt_025C_1v80
+and 1.48 ns at ff_n40C_1v95 at the first entry of its table (the least
+clock slew and load) in the base's views of run R33; it carries the clock
+tree's insertion. The view is timed with its corner's
 extracted parasitics and the functional constraints, with ``test_mode`` and
 ``scan_en`` at 0, and without the constraints' port driving cell, which
 would otherwise be counted into every arc. Its clock insertion delay is
@@ -101,8 +102,8 @@ They do not depend on a sign-off run. Sign-off extracts the same layout
 again with its own extractor, from the same rules files and cut
 resistances, and times with that result. The project's files carry more
 capacitance, as ``make parasitics-compare`` and ``make
-eco-parasitics-compare`` show on release 1.3's final layouts of runs R29
-and E29 (measured in the clean checkout of those runs after them).
+eco-parasitics-compare`` show on the final layouts of runs R33 and E33
+(measured in the clean checkout of those runs after them).
 Capacitance is summed over every signal and clock net, and the slack is the
 worst in functional mode at the corner.
 
@@ -115,39 +116,39 @@ worst in functional mode at the corner.
      - Setup slack, hand-off and sign-off parasitics
      - Hold slack, hand-off and sign-off parasitics
    * - Base, ss_100C_1v60
-     - 579.4, 539.8 pF
-     - 1.073
-     - 0.739, 0.920 ns
-     - 0.344, 0.317 ns
+     - 582.5, 541.0 pF
+     - 1.077
+     - 1.113, 1.288 ns
+     - 0.429, 0.434 ns
    * - Base, tt_025C_1v80
-     - 516.0, 492.5 pF
-     - 1.048
-     - 4.472, 4.414 ns
-     - 0.169, 0.170 ns
+     - 517.5, 492.7 pF
+     - 1.050
+     - 4.392, 4.309 ns
+     - 0.197, 0.182 ns
    * - Base, ff_n40C_1v95
-     - 456.9, 439.4 pF
-     - 1.040
-     - 4.740, 4.685 ns
-     - 0.084, 0.082 ns
+     - 459.0, 440.9 pF
+     - 1.041
+     - 4.715, 4.642 ns
+     - 0.095, 0.090 ns
    * - ECO, ss_100C_1v60
-     - 589.1, 549.1 pF
-     - 1.073
-     - 0.196, 0.351 ns
-     - 0.344, 0.317 ns
+     - 592.1, 550.2 pF
+     - 1.076
+     - 0.353, 0.533 ns
+     - 0.429, 0.434 ns
    * - ECO, tt_025C_1v80
-     - 524.5, 500.7 pF
-     - 1.048
-     - 4.473, 4.415 ns
-     - 0.169, 0.170 ns
+     - 525.9, 500.8 pF
+     - 1.050
+     - 4.392, 4.309 ns
+     - 0.197, 0.182 ns
    * - ECO, ff_n40C_1v95
-     - 464.2, 446.5 pF
-     - 1.040
-     - 4.741, 4.686 ns
-     - 0.084, 0.082 ns
+     - 466.2, 447.8 pF
+     - 1.041
+     - 4.715, 4.641 ns
+     - 0.086, 0.083 ns
 
-The ratio is about the same on clock and signal nets (1.078 and 1.073 at
+The ratio is about the same on clock and signal nets (1.078 and 1.077 at
 ss_100C_1v60). The excess lies on short nets with many vias, so the median
-net carries 1.19 to 1.23 times sign-off's capacitance, which is the "about
+net carries 1.19 to 1.22 times sign-off's capacitance, which is the "about
 20%" of the earlier measurement. Release 1.2's layouts (R23, E23) gave 1.072
 at ss_100C_1v60 and release 1.1's 1.081; on release 1.2's layouts long
 single-layer wires agreed within 7% (not measured again). Trial extractions of the base
@@ -167,9 +168,8 @@ The block's sign-off verdicts and every slack in these notes rest on
 sign-off's extraction. Time the chip with parasitics from that extractor
 and the kit's rules, so that the block's paths come out as they were
 signed off. Where your flow takes the block's SPEF as delivered, expect
-about 0.16 to 0.18 ns less setup slack at ss_100C_1v60 than sign-off gives
-(release 1.3, R29 and E29), and hold slack at ff_n40C_1v95 within 2 ps of
-sign-off's.
+about 0.18 ns less setup slack at ss_100C_1v60 than sign-off gives (R33
+and E33), and hold slack at ff_n40C_1v95 within 5 ps of sign-off's.
 
 The SDC files stand alone. They are written out from the constraints in
 ``constraints/``, with every pattern and procedure resolved into ports,
@@ -192,8 +192,9 @@ path on the build machine.
 Outline and pins
 ----------------
 
-The outline is 5,073.80 by 1,158.72 um (3.22 um wider than release 1.1's),
-with the long edges north and
+The outline is 5,077.48 by 1,158.72 um, 3.68 um wider than release 1.3's,
+because the floorplan sizes the core from the cell area of the servo
+repair's synthesis. The long edges lie north and
 south (*Cocoa-EXC physical plan*, section *Outline*). The signal pins are
 on three edges, and the east edge has none.
 
@@ -226,7 +227,10 @@ their names and bits, evenly spread, 10.9 um apart on the north edge and
 neighbour is in ``doc/pins/north.csv`` and ``doc/pins/south.csv``, which
 list that edge's pins in order with their positions. ``make pins`` writes
 them from the final layout and says so in their first line. The ECO keeps
-every pin in place, so the same files hold for both revisions.
+every pin in place, so the same files hold for both revisions. The pin
+placer sets the west pins in each layout, so take their positions from the
+LEF: on the servo repair's layout 93 of the 109 moved against release 1.3's,
+and the north and south pins did not.
 
 Supplies
 --------
@@ -254,11 +258,10 @@ own budget must leave room for the block's share.
    * - Supply
      - 1.80 V typical
    * - Drop inside the block, per rail
-     - At most 54 mV, and 0.47 and 0.48 mV on the worse rail (runs R29 and
-       E29)
+     - At most 54 mV, and 0.47 mV on the worse rail (runs R33 and E33)
    * - Power, cells and macros
-     - 62.9 mW on the workload's activity for the base (run R29) and
-       57.0 mW for the ECO revision (run E29), 41.6 mW of each for the
+     - 63.3 mW on the workload's activity for the base (run R33) and
+       56.9 mW for the ECO revision (run E33), 41.6 mW of each for the
        SRAMs, of which 40 mW is the 5 mW per SRAM taken for them
    * - Strap pitch and positions
      - In the LEF
@@ -298,12 +301,13 @@ strength, or time the chip with the weaker driver in place.
 The insertion delay below is the mean latency over every register of the
 clock, and the spread runs from the earliest register to the latest. The
 figures are from the clock report on each revision's final layout of runs
-R29 and E29 (``make clock-report`` and ``make eco-clock-report``, run on
-DEFs equal to theirs byte for byte), with the buf_2 at the pin. The east
-groups of ``bunch_clk`` (the registers and SRAMs east of x 2,090 um) are
-clocked about 0.2 ns after the west group at ss, 0.14 at tt and 0.11 at ff,
-as the plan has it. The Liberty views take an ideal edge at the pin, which
-gives the lower insertion in the last rows.
+R33 and E33 (``make clock-report`` on a DEF equal to R33's byte for byte,
+and ``make eco-clock-report`` in the checkout of E33), with the buf_2 at
+the pin. The east groups of ``bunch_clk`` (the registers and SRAMs east of
+x 2,099 um) are clocked 0.05 ns after the west group at ss and 0.07 ns at
+tt and ff, within the plan's 0.2 ns. The Liberty views take an ideal edge
+at the pin and give the clock tree's shortest and longest path from it,
+at the least input slew, in the last rows.
 
 .. list-table::
    :header-rows: 1
@@ -315,54 +319,55 @@ gives the lower insertion in the last rows.
      - ff_n40C_1v95
    * - ``bunch_clk`` insertion delay
      - Base
-     - 3.27 ns
-     - 1.78 ns
-     - 1.18 ns
+     - 3.32 ns
+     - 1.80 ns
+     - 1.19 ns
    * - ``bunch_clk`` insertion delay
      - ECO
-     - 3.27 ns
-     - 1.79 ns
-     - 1.18 ns
+     - 3.33 ns
+     - 1.81 ns
+     - 1.19 ns
    * - ``bunch_clk`` spread
      - Base
-     - 0.57 ns
-     - 0.35 ns
-     - 0.25 ns
+     - 0.34 ns
+     - 0.26 ns
+     - 0.21 ns
    * - ``bunch_clk`` spread
      - ECO
-     - 0.56 ns
-     - 0.35 ns
+     - 0.33 ns
      - 0.25 ns
+     - 0.20 ns
    * - ``bunch_clk`` at the SRAM clock pins, min to max
      - Both
-     - 3.28 to 3.77 ns
-     - 1.81 to 2.12 ns
-     - 1.21 to 1.43 ns
+     - 3.29 to 3.50 ns
+     - 1.83 to 1.96 ns
+     - 1.23 to 1.32 ns
    * - ``hclk`` insertion delay and spread
      - Both
-     - 1.39 and 0.03 ns
-     - 0.75 and 0.03 ns
-     - 0.50 and 0.02 ns
-   * - ``bunch_clk`` insertion in the Liberty view
+     - 1.72 and 0.06 ns
+     - 0.92 and 0.04 ns
+     - 0.61 and 0.03 ns
+   * - ``bunch_clk`` clock tree paths in the Liberty view, rising edge
      - Base
-     - 3.04 ns
-     - 1.65 ns
-     - 1.10 ns
-   * - ``hclk`` insertion in the Liberty view
+     - 2.90 to 3.26 ns
+     - 1.55 to 1.82 ns
+     - 1.01 to 1.22 ns
+   * - ``hclk`` clock tree paths in the Liberty view, rising edge
      - Base
-     - 1.08 ns
-     - 0.58 ns
-     - 0.39 ns
+     - 1.36 to 1.42 ns
+     - 0.72 to 0.76 ns
+     - 0.48 to 0.51 ns
 
-Release 1.2's ``bunch_clk`` insertion was 4.31, 2.33 and 1.53 ns and its
-``hclk`` insertion 0.95, 0.52 and 0.35 ns; ``hclk``'s tree is now built
-after the trees behind its gates, four to six cells deep.
+Release 1.3's ``bunch_clk`` insertion was 3.27, 1.78 and 1.18 ns with a
+spread of 0.57, 0.35 and 0.25 ns, and its ``hclk`` insertion 1.39, 0.75
+and 0.50 ns. ``hclk``'s tree is built after the trees behind its gates,
+five or six cells deep.
 
 The ECO's 32 new flops hang on five leaves of the limiter's select clock
 gate, which the base splits to five and builds with clkbuf_16 for them.
-Their clock-pin slew is 74 to 89 ps at tt_025C_1v80 in the clock report
-(E29), within the limit of 150 ps, and the mean of the port registers stays
-within 10 ps of the base.
+Their clock-pin slew is 78 to 87 ps at tt_025C_1v80 in the clock report
+(E33), within the limit of 150 ps, and the mean of the port registers stays
+within 15 ps of the base.
 
 Every north and south port is registered at its pin. The port budgets
 count from the mean clock arrival over the block's registers on the port's
@@ -457,21 +462,16 @@ adds its 32 new flops to chain 1.
      - Ports
      - Base
      - ECO
-   * - 0, 2, 3, 4, 5
+   * - 0, 2, 3, 4, 5, 6
      - ``bunch_clk``
      - ``scan_in[n]``, ``scan_out[n]``
-     - 888 flops each
-     - 888 flops each
+     - 902 flops each
+     - 902 flops each
    * - 1
      - ``bunch_clk``
      - ``scan_in[1]``, ``scan_out[1]``
-     - 888 flops
-     - 920 flops
-   * - 6
-     - ``bunch_clk``
-     - ``scan_in[6]``, ``scan_out[6]``
-     - 889 flops
-     - 889 flops
+     - 902 flops
+     - 934 flops
    * - 7
      - ``hclk``
      - ``scan_in[7]``, ``scan_out[7]``
@@ -532,14 +532,18 @@ Sign-off
      - Project checks
      - Equivalence
    * - Base
-     - SIGNOFF PASS (R29 with --record, 28 passed; R31 at the release commit, 30 passed; R30 with --release, 29 passed)
+     - SIGNOFF OPEN (R33 with --record, 25 passed): the locked bench case
+       ``corner_cases``, which expects the servo's take before its repair,
+       fails, and coverage, mutants and gate simulation stop on it; every
+       other check passed
      - Every own check passed (floorplan, scan shift of all eight chains,
-       power-up, measure, pin order), runs R29 and R31
+       power-up, measure, pin order, the extra bench's runs), run R33
      - The sign-off command's equiv and rtl checks; the placed netlist
        proved against the RTL in CI
    * - ECO
-     - SIGNOFF PASS (E29 with --record, 29 passed; E31 at the release commit, 31 passed; E32 with --release, 31 passed)
-     - Every own check passed (instance count 358 added and 0 moved,
-       macros, floorplan, pin order, scan shift, power-up, measure), runs E29 and E31
+     - SIGNOFF PASS (E33 with --record, 30 passed)
+     - Every own check passed (instance count 243 added and 0 moved,
+       macros, floorplan, pin order, scan shift, power-up, measure, the
+       extra bench's runs), run E33
      - The sign-off command's equiv check; the patched RTL proved against
-       the ECO's synthesis, and that against the final netlist, runs E29 and E31
+       the ECO's synthesis, and that against the final netlist, run E33

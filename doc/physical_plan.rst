@@ -215,7 +215,8 @@ Sizing and buffering the loop's cells under 0.25 ns leaves 0.40 and
 1.2's base, whose loop has 1.7 ns of headroom, the loop's cells under
 0.35 ns are sized first and then buffered, and the stages keep 0.48 and
 0.41 ns within 325 instances (E23). On release 1.3's base, with its trunk
-and gate copies, they keep 0.47 and 0.38 ns within 358 instances (E29).
+and gate copies, they kept 0.47 and 0.38 ns within 358 instances (E29),
+and on the servo repair's base 0.63 and 0.53 ns within 243 (E33).
 
 The kick takes four clocks from the north input register to the south output
 register at zero delay, one under the specification's limit of five. The
@@ -333,10 +334,10 @@ row plus the fabric end, the kick corridor and the filter logic west of it.
      - 24, the nearest to the planned count (run T3)
    * - Die width x height
      -
-     - 5,073.80 x 1,158.72 um, 5.879 mm2 (run R23; release 1.1 5,070.58 um wide)
+     - 5,077.48 x 1,158.72 um, 5.883 mm2 (run R33; release 1.3 5,073.80 um wide)
    * - Core width x height
      - 5.09 x 1.13 mm
-     - 5,062.76 x 1,147.84 um, 5.811 mm2 (run R23)
+     - 5,066.44 x 1,147.84 um, 5.815 mm2 (run R33)
    * - Aspect ratio of the core
      - 4.5:1
      - 4.41:1
@@ -469,12 +470,13 @@ The cells' power comes from the workload's activity.
      - Measured
    * - Power of cells and macros
      - At most 70 mW (base) and 65 mW (ECO) since release 1.2
-     - 62.9 mW, of which 41.6 mW for the SRAMs (run R29); 57.0 mW for the
-       ECO revision (E29); 63.7 and 57.7 mW in release 1.2 (R23, E23);
-       96.5 mW, 74 mW for the SRAMs, before their clocks were gated (run R5)
+     - 63.3 mW, of which 41.6 mW for the SRAMs (run R33); 56.9 mW for the
+       ECO revision (E33); 62.9 and 57.0 mW in release 1.3 (R29, E29), 63.7
+       and 57.7 mW in release 1.2 (R23, E23); 96.5 mW, 74 mW for the SRAMs,
+       before their clocks were gated (run R5)
    * - Drop on ``VDD`` and ``VSS``
      - 54 mV each
-     - 0.47 and 0.48 mV on the worse rail (runs R29 and E29)
+     - 0.47 mV on the worse rail (runs R33 and E33)
 
 Clocks
 ------
@@ -492,14 +494,14 @@ register bridge crosses between them.
 Where the sinks are
 ~~~~~~~~~~~~~~~~~~~
 
-Of the 6,225 registers on ``bunch_clk``, 5,314 lie in the west cluster
-between x 500 and 1,500 um and 260 more west of x 2,090 um, 651 lie
-between x 2,090 um and the macros' east end, and the eight SRAMs are
-clocked through their own gates at their port 0 clock pins, at x 2,145 to
-4,376 um. x 2,090 um is the macros' west edge (2,150 um) less 60 um, so
+Of the 6,314 registers on ``bunch_clk``, 5,239 lie in the west cluster
+between x 500 and 1,500 um and 414 more west of x 2,099 um, 661 lie
+between x 2,099 um and the macros' east end, and the eight SRAMs are
+clocked through their own gates at their port 0 clock pins, at x 2,149 to
+4,380 um. x 2,099 um is the macros' west edge (2,159 um) less 60 um, so
 that the registers beside the first macros join the SRAM gates' trees.
-6,146 of the registers sit behind one of the 158 clock gates that the
-netlist has.
+6,227 of the netlist's 6,418 registers sit behind one of its 159 clock
+gates.
 
 Root, drive and trunk
 ~~~~~~~~~~~~~~~~~~~~~
@@ -519,8 +521,8 @@ buffers are ``clkbuf_16``, at most 1,300 um apart: at ss_100C_1v60 a
 ``clkbuf_16`` drives 1,000 um of met3 and a few loads in 0.3 to 0.35 ns
 once routed, with the wire's resistance no part of that (about 10 ps
 over 1,000 um), so the spacing is set by the loads' capacitance and the
-slew at the next buffer. The trunk buffers stand at x 10, 1,010, 2,274
-and 3,423 um.
+slew at the next buffer. The trunk buffers stand at x 14, 1,005, 2,278
+and 3,400 um.
 
 Taps
 ~~~~
@@ -542,35 +544,37 @@ buffer is taken out, which saves about 0.25 ns.
    * - West
      - Everything west of x 2,090 um: the fabric end, the west cluster and
        the noise scaler between the cluster and the macros
-     - 336, 5,574
-     - 1,006 um, on the root's net
+     - 307, 5,653
+     - 1,001 um, on the root's net
      - None
    * - East 1
-     - x 2,090 to 2,890 um: bank 0, the mask SRAM, the history's write
+     - x 2,099 to 2,899 um: bank 0, the mask SRAM, the history's write
        stage
-     - 98, 357
-     - 2,267 um
+     - 87, 394
+     - 2,273 um
      - One
    * - East 2
-     - x 2,890 to 3,690 um: banks 1, 2, 4 and 5 and the capture registers
-     - 21, 300
-     - 3,420 um
+     - x 2,899 to 3,699 um: banks 1, 2, 4 and 5 and the capture registers
+     - 19, 273
+     - 3,396 um
      - None
    * - East 3
-     - East of x 3,690 um: the gates of banks 3 and 6
+     - East of x 3,699 um: the gates of banks 3 and 6
      - 2, 2
-     - 4,379 um
-     - One
+     - 4,383 um
+     - None
 
-The registers between the cluster and the macros (x 1,500 to 2,090 um, 88
+The registers between the cluster and the macros (x 1,500 to 2,099 um, 186
 of them) take the west tap, because the noise scaler's gates, which clock
 most of them, also clock registers in the cluster. East of x 2,090 um the
 strip is cut into bands of 800 um, about one macro column (the columns are
 743 um apart), each with a tap, so that each regional tree stays within its
 band: one east tap reached the gates at x 4,376 um through five levels, 0.8
 to 1.0 ns after the west group. East 2 holds the capture registers, whose
-gates sit a level deeper than the rest of the east, so east 1 and east 3
-keep their tap buffers as one stage each to meet it.
+gates sit a level deeper than the rest of the east, so east 1 keeps its tap
+buffer as one stage to meet it. East 3 holds only the gates of banks 3 and
+6, whose SRAM clock pins came 0.22 ns later than without a stage, and
+last of all the clock pins (run R32), so it has none.
 
 Balanced, with a planned offset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,8 +586,7 @@ registers of the history banks, which the north ports reach, lie in the
 east groups. With no stage at any tap the east ran 0.8 ns after the west
 and failed that limit (run R26). Every path between the groups is timed
 at every corner by the timer in every stage; the clock report gives the
-worst of each kind (``make clock-report`` on the layout of R29, whose final DEF is R28's
-byte for byte):
+worst of each kind (``make clock-report`` on the layout of R33):
 
 .. list-table::
    :header-rows: 1
@@ -594,15 +597,15 @@ byte for byte):
      - Setup at ff_n40C_1v95
      - Hold at ff_n40C_1v95
    * - West to east
-     - 2.508 ns
-     - 0.578 ns
-     - 9.003 ns
-     - 0.084 ns
+     - 2.709 ns
+     - 0.748 ns
+     - 9.018 ns
+     - 0.160 ns
    * - East to west
-     - 1.387 ns
-     - 0.721 ns
-     - 4.790 ns
-     - 0.196 ns
+     - 2.583 ns
+     - 0.691 ns
+     - 4.742 ns
+     - 0.174 ns
 
 Clock gates
 ~~~~~~~~~~~
@@ -611,9 +614,8 @@ A clock gate is placed for its own registers: the step moves each gate to
 the centre of the registers that it clocks, and where those registers
 spread over more than 300 um it copies the gate, each copy fed from the
 same clock, enable and test enable and placed at the centre of its share.
-That makes 119 copies, 277 gates in all, from five gates that clocked
-registers over 1,000 to 1,900 um of the strip and the delay line's gate of
-840 registers. The tree builder's own copies are not used: in release 1.2
+On the layout of R33 that makes 76 copies of 16 gates, 235 gates in
+all. The tree builder's own copies are not used: in release 1.2
 they made 475 copies, clocked in every clock at 1.28 mW, and a tree without
 any copies left the gates a whole tree above their registers, so that the
 reset's way into the noise scaler's entry gate lost 1 to 2 ns (runs R19 to
@@ -625,8 +627,10 @@ The trees behind the gates are built first, from ``clkbuf_4`` and
 ``clkbuf_8``, and held; the trees from the taps and the ``hclk`` pin are
 built next, and the tree builder balances them against the gates' built
 insertion delays. Where the builder starts a gate's tree with a root
-buffer that drives at most four buffers, the step removes it and the gate
-drives them. The trees' nets below the trunk take the tree builder's own
+buffer that drives at most eight buffers, the step removes it and the gate
+drives them; with four, on the layout of R32, the second east band came
+0.3 ns later and a port register in it broke sign-off's limit (runs S6
+and S8). The trees' nets below the trunk take the tree builder's own
 rule on its upper levels.
 
 Insertion, planned and built
@@ -635,32 +639,32 @@ Insertion, planned and built
 The plan below was worked out from the kit's Liberty at ss_100C_1v60
 before the build, for the mean register of the west cluster, with the
 midway latency that the clock report gives (5% derates); the built figures
-are the clock report's on the layout of R29.
+are the clock report's on the layout of R33.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Planned
-     - Built (R29)
+     - Built (R33)
    * - Pin to the root buffer's input, buf_2 into clkbuf_16
      - 0.15 ns
-     - 0.14 ns
+     - 0.15 ns
    * - Root buffer with 1,000 um of trunk to the west tap
      - 0.45 ns
-     - 0.52 ns
+     - 0.48 ns
    * - Tap to the gates, three levels of 0.3 ns
      - 0.9 ns
-     - 1.4 to 1.7 ns, three to four levels
+     - 1.3 to 1.7 ns, three to four levels
    * - Gate
      - 0.35 ns
-     - 0.3 to 0.45 ns
+     - 0.3 to 0.55 ns
    * - Gated tree, two levels of 0.3 ns
      - 0.6 ns
-     - 0.5 to 0.8 ns
+     - 0.4 to 0.8 ns, one or two levels
    * - Mean insertion delay at ss
      - 2.45 ns
-     - 3.27 ns
+     - 3.32 ns
 
 The difference is in the levels between the tap and the gates, where the
 tree builder, balancing every register to the deepest gated tree, gives
@@ -670,7 +674,7 @@ levels' wires over 300 to 500 um, and in the gated trees' smaller cells.
 Figures of the built tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From ``make clock-report`` on the layout of R29. A latency is taken midway
+From ``make clock-report`` on the layout of R33. A latency is taken midway
 between the early and the late arrival under the 5% derates, with the
 port's driving cell, as the port budgets take it, and x counts from the
 west core edge.
@@ -682,36 +686,40 @@ west core edge.
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - Mean insertion delay, 6,225 registers
-     - 3.27 ns
-     - 1.78 ns
-     - 1.18 ns
-   * - West group mean and spread, 5,574 registers
-     - 3.25 and 0.34 ns
-     - 1.77 and 0.18 ns
-     - 1.17 and 0.13 ns
-   * - East groups mean and spread, 651 registers and 8 SRAM pins
-     - 3.44 and 0.40 ns
-     - 1.91 and 0.23 ns
-     - 1.28 and 0.16 ns
+   * - Mean insertion delay, 6,314 registers
+     - 3.32 ns
+     - 1.80 ns
+     - 1.19 ns
+   * - West group mean and spread, 5,653 registers
+     - 3.31 and 0.34 ns
+     - 1.80 and 0.23 ns
+     - 1.18 and 0.17 ns
+   * - East groups mean and spread, 661 registers and 8 SRAM pins
+     - 3.37 and 0.23 ns
+     - 1.87 and 0.16 ns
+     - 1.25 and 0.12 ns
    * - East mean less west mean
-     - 0.19 ns
-     - 0.14 ns
-     - 0.11 ns
-   * - Spread over every register, latest minus earliest
-     - 0.57 ns
-     - 0.35 ns
-     - 0.25 ns
-   * - SRAM clock pins, min to max
-     - 3.28 to 3.77 ns
-     - 1.81 to 2.12 ns
-     - 1.21 to 1.43 ns
-   * - Port registers, farthest from the mean
+     - 0.05 ns
      - 0.07 ns
+     - 0.07 ns
+   * - Spread over every register, latest minus earliest
+     - 0.34 ns
+     - 0.26 ns
+     - 0.21 ns
+   * - The same with the SRAM clock pins
+     - 0.35 ns
+     - 0.28 ns
+     - 0.22 ns
+   * - SRAM clock pins, min to max
+     - 3.29 to 3.50 ns
+     - 1.83 to 1.96 ns
+     - 1.23 to 1.31 ns
+   * - Port registers, farthest from the mean
+     - 0.05 ns
      - 0.04 ns
      - 0.03 ns
    * - Cells from the pin to a register
-     - 6 to 8
+     - 6 to 9
      -
      -
 
@@ -722,47 +730,43 @@ west core edge.
      - Registers
      - ss_100C_1v60, min, mean and max
    * - 0 to 500
-     - 161
-     - 3.07, 3.24, 3.35 ns
+     - 228
+     - 3.15, 3.30, 3.41 ns
    * - 500 to 1,000
-     - 2,588
-     - 3.11, 3.25, 3.40 ns
+     - 2,617
+     - 3.15, 3.30, 3.48 ns
    * - 1,000 to 1,500
-     - 2,726
-     - 3.12, 3.25, 3.41 ns
+     - 2,622
+     - 3.19, 3.33, 3.46 ns
    * - 1,500 to 2,000
-     - 88
-     - 3.14, 3.25, 3.31 ns
+     - 156
+     - 3.20, 3.35, 3.42 ns
    * - 2,000 to 2,500
-     - 364
-     - 3.22, 3.33, 3.42 ns
+     - 398
+     - 3.25, 3.31, 3.40 ns
    * - 2,500 to 3,000
-     - 3
-     - 3.54, 3.56, 3.60 ns
+     - 25
+     - 3.25, 3.34, 3.45 ns
    * - 3,000 to 3,500
-     - 246
-     - 3.51, 3.57, 3.64 ns
-   * - 3,500 to 4,000
-     - 49
-     - 3.52, 3.56, 3.58 ns
+     - 268
+     - 3.41, 3.46, 3.48 ns
 
-No register lies east of x 4,000 um, where only the SRAMs are clocked.
+No register lies east of x 3,500 um, where only the SRAMs are clocked.
 Release 1.2's tree, built by the tree builder from the pin, had a mean
 insertion of 4.31 ns at ss, 0.30 ns of spread and 8 or 9 cells from the
 pin (R23).
 
-Against the targets of release 1.3, the mean insertion (3.27 ns against
-3.0 ns) and the spread (0.57 ns over all and 0.34 and 0.40 ns within the
-groups, against 0.30 ns) are missed, and so is the clock network's power
-(6.84 mW against 6.0 mW, R29); *Runs* (*The bunch clock as a
-designed trunk*) gives the attempts. The built tree's clock paths at ss
-show where the west's 3.25 ns go: 0.14 ns at the pin, 0.67 ns in the root
-buffer and its wire of about 1 mm, which carries 0.357 pF and ends in a
-0.64 ns edge, 0.54 to 0.60 ns in the first regional buffer behind that
-edge, two more buffers, the gate's 0.30 ns and three ``clkbuf_8`` of about
-0.32 ns each below it. Trials after the release's build (K38 to K43) took
-a root buffer out under the gates where it drives up to eight buffers, for
-a mean of 3.08 ns and 0.6 mW more; none is in this release.
+Against the targets of release 1.3, the mean insertion (3.32 ns against
+3.0 ns) and the spread (0.34 ns over the registers, 0.35 ns with the SRAM
+clock pins, against 0.30 ns) are missed, and so is the clock network's
+power (6.74 mW against 6.0 mW, R33); *Runs* (*The bunch clock as a
+designed trunk* and *The servo's trims at the turn boundary*) gives the
+attempts. Release 1.3's layout gave 3.27 ns, 0.57 ns and 6.84 mW (R29).
+The built tree's clock paths at ss show where the west's 3.31 ns go:
+0.15 ns at the pin, 0.48 ns in the root buffer and its wire of about 1 mm,
+about 0.49 ns in the first regional buffer behind that wire, two or three
+more buffers, the gate's 0.29 to 0.55 ns and one or two ``clkbuf_8`` of
+0.35 to 0.44 ns each below it.
 
 Both clocks
 ~~~~~~~~~~~
@@ -774,20 +778,20 @@ Both clocks
      - ``bunch_clk``
      - ``hclk``
    * - Registers
-     - 6,225
+     - 6,314
      - 104
    * - Mean insertion delay at ss, tt and ff
-     - 3.27, 1.78 and 1.18 ns
-     - 1.39, 0.75 and 0.50 ns
+     - 3.32, 1.80 and 1.19 ns
+     - 1.72, 0.92 and 0.61 ns
    * - Spread over every register at ss, tt and ff
-     - 0.57, 0.35 and 0.25 ns
-     - 0.03, 0.03 and 0.02 ns
+     - 0.34, 0.26 and 0.21 ns
+     - 0.06, 0.04 and 0.03 ns
 
 The port registers are the 46 north input and 29 south output registers on
 ``bunch_clk``, and the 82 registers on ``hclk`` that the AHB-Lite inputs
 reach or that drive its outputs. The report measures no slew, which the
-sign-off run judges. ``hclk``'s tree is now built, like the regional
-trees, after the trees behind its gates, four to six cells deep; release
+sign-off run judges. ``hclk``'s tree is built, like the regional
+trees, after the trees behind its gates, five or six cells deep; release
 1.2's was two cells and 0.95 ns at ss.
 
 Headroom for the ECO
@@ -820,7 +824,7 @@ buffers to win back (E10). Since release 1.2 the base's loop has headroom
 with clkbuf_16. Since release 1.3 the stage register has a copy of the
 select gate of its own (*Clock gates* above), whose tree the builder makes
 from clkbuf_4 and clkbuf_8; the step then splits and rebuilds its leaves at
-the room as before. From the clock report of the R29 and E29 layouts
+the room as before. From the clock report of the R33 and E33 layouts
 (project's extraction, nominal rules at tt and max rules at ss):
 
 .. list-table::
@@ -829,45 +833,46 @@ the room as before. From the clock report of the R29 and E29 layouts
    * - Leaf driver at (x, y) um
      - Base sinks
      - ECO flops
-     - Pin and wire capacitance with the ECO
+     - Pin and wire capacitance with the ECO, at tt
      - Slew at tt, base and with the ECO
      - Slew at ss with the ECO
-   * - (676, 445)
+   * - (674, 469)
      - 5
      - 4
-     - 17 and 45 fF
-     - 49 and 83 ps
-     - 134 ps
-   * - (701, 526)
+     - 17 and 46 fF
+     - 48 and 83 ps
+     - 135 ps
+   * - (677, 502)
+     - 5
+     - 7
+     - 22 and 45 fF
+     - 45 and 87 ps
+     - 141 ps
+   * - (696, 562)
+     - 3
+     - 7
+     - 19 and 47 fF
+     - 48 and 86 ps
+     - 138 ps
+   * - (712, 467)
      - 3
      - 7
      - 19 and 39 fF
-     - 41 and 78 ps
-     - 125 ps
-   * - (703, 545), split from the one above
-     - 3
-     - 7
-     - 19 and 38 fF
-     - 38 and 77 ps
-     - 124 ps
-   * - (691, 570)
-     - 5
-     - 7
-     - 22 and 46 fF
-     - 49 and 89 ps
-     - 142 ps
-   * - (742, 442)
+     - 49 and 78 ps
+     - 126 ps
+   * - (744, 551)
      - 2
      - 7
-     - 17 and 36 fF
-     - 44 and 74 ps
-     - 119 ps
+     - 17 and 44 fF
+     - 48 and 81 ps
+     - 132 ps
 
+Release 1.3's five leaves read 74 to 89 ps at tt with the ECO (E29).
 Release 1.2's five leaves read 76 to 119 ps at tt with the ECO (E23).
 Sign-off read 117 ps at the worst new flop in release 1.2 (E23); release 1.1's five
 leaves on clkbuf_8 read 93 to 131 ps in the project's report and 127 ps at
 sign-off (E13). The leaves' slew at ss is held only by the design's 0.75 ns
-transition limit. The base's hold and setup stay closed (R29), and the
+transition limit. The base's hold and setup stay closed (R33), and the
 ECO's new flops clock within 0.1 ns of ``sel_q``.
 
 Since release 1.2 the base holds two more things for the ECO. Global
@@ -902,7 +907,7 @@ The design has full scan in eight chains. Chains 0 to 6 run on
 ``bunch_clk`` and chain 7 on ``hclk``, so no chain crosses clocks. The flops
 are swapped for scan flops after the floorplan and stitched by location after
 the first global placement. ``scan_en`` is buffered as a tree. At 24 taps the
-seven bunch chains hold 888 or 889 flops and the fabric chain 104.
+seven bunch chains hold 902 flops each and the fabric chain 104.
 
 Clock gates are the kit's latch gate with a test enable
 (``sky130_fd_sc_hd__sdlclkp``) behind the ``clock_gate`` wrapper, with

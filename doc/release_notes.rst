@@ -1,6 +1,44 @@
 Release notes
 =============
 
+Since release 1.3
+-----------------
+
+These changes are on the main line after release 1.3 and are not yet a
+release. Both revisions are laid out again and signed off from commit
+add3aa2 with ``make signoff`` and ``--record`` from a clean checkout (runs
+R33 and E33; *Runs*, *The servo's trims at the turn boundary*).
+
+- The emittance servo takes the class, its amplitude, enable, step, target
+  and limits in the clock of a turn's close. The class amplitudes are
+  decided at the noise pipeline's turn boundary, where the commit is taken,
+  and a trim computed after a boundary waits for the next one. A sample of
+  slot 0 that comes one clock late closes no second turn.
+  ``SERVO_AMPLITUDE`` and ``STATUS.servo_pending`` now change one bunch
+  clock after the boundary, where they changed 13 clocks after it
+  (*Cocoa-EXC interface*, *Where requests meet*).
+- Three new bench runs check the three faults that this repairs, and
+  ``corner_cases_take`` repeats the corner cases with the present
+  expectations. They are the sign-off configuration's extra bench, since
+  the bench holds twelve runs at most.
+- The locked bench case ``corner_cases`` expects the servo's take before
+  the repair and fails on the base. It stands in ``signoff/pending`` with
+  the coverage, mutants and gate simulation checks, which stop on it, so
+  the base gives SIGNOFF OPEN (R33, 25 passed). The ECO revision takes its
+  cases from the model and gives SIGNOFF PASS (E33, 30 passed). Every own
+  check and both ECO proof steps pass.
+- The clock tree step removes a gate's root buffer up to eight loads (four
+  before) and keeps no stage at the last east tap. Mean insertion at ss is
+  3.32 ns (3.27), spread 0.34 ns (0.57), clock network 6.74 mW (6.84),
+  setup slack 1.29 ns (0.92), power 63.29 mW (62.86).
+- The outline is 3.68 um wider, 5,077.48 by 1,158.72 um, because the
+  floorplan sizes the core from the cell area of the new synthesis. The
+  north and south pins keep their positions, and the pin placer set 93 of
+  the 109 west pins and the two supply pins anew (the LEF gives them).
+- The ECO adds 243 instances and removes 89, with none moved or resized.
+- The locked limits plan 36,000 cells, so synthesis may hold 54,000. The
+  base synthesizes to 39,143 cells and the ECO to 40,208.
+
 Release 1.3
 -----------
 

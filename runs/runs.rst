@@ -581,9 +581,39 @@ area the standard-cell area without macros.
      - 358 added, 0 moved, 55 removed
      - 539,537
 
+   * - R32 base, servo repair, ``make signoff --record`` from a clean checkout, release 1.3's flow
+     - d0edaeb
+     - GDS, sign-off FAIL on one port register's clock (0.557 ns against 0.5); stopped during DRC
+     - above 0, not kept
+     - 0.00
+     - above 0, not kept
+     - 0
+     - 0
+     - 39,143
+     - not kept
+   * - R33 base, ``make signoff --record`` from a clean checkout, gate root buffers out up to eight loads
+     - add3aa2
+     - GDS, sign-off OPEN (25 passed; the locked corner_cases run open in four checks), own checks PASS
+     - 1.29
+     - 0.00
+     - 0.090
+     - 0
+     - 0
+     - 39,143
+     - 551,921
+   * - E33 ECO revision on R33, the same ``make signoff``
+     - add3aa2
+     - GDS of the ECO, sign-off PASS (30 passed), own checks and both proof steps PASS
+     - 0.53
+     - 0.00
+     - 0.083
+     - 0
+     - 0
+     - 243 added, 0 moved, 89 removed
+     - 553,958
 Records: *Trial netlist* (T1 to T3), *First routed pass* (R1 layout), *First whole sign-off* (R1 and R2),
 *Closing the layout misses* (R3 and R4), *ECO on the routed base* (E1 and E2), *Sign-off from a clean
 checkout* (R5 to R7), *Re-planning the ECO's loop* (E3 to E8) and *Headroom for the ECO in the base*
 (E10 to E15, R11 to R13), *Power at the SRAM clocks* (R14 to R25, E16 to E25) and *The bunch clock as a
-designed trunk* (C1 to C9, K1 to K43, R26 to R28, E28). R8 to R10, E8 and E9
-are summed up in *Release notes*.
+designed trunk* (C1 to C9, K1 to K43, R26 to R28, E28) and *The servo's trims at the
+turn boundary* (S1 to S9, R32, R33, E33). R8 to R10, E8 and E9 are summed up in *Release notes*.
