@@ -7,7 +7,9 @@ Since release 1.3
 These changes are on the main line after release 1.3 and are not yet a
 release. Both revisions are laid out again and signed off from commit
 add3aa2 with ``make signoff`` and ``--record`` from a clean checkout (runs
-R33 and E33; *Runs*, *The servo's trims at the turn boundary*).
+R33 and E33; *Runs*, *The servo's trims at the turn boundary*), and again
+at ae76db5, which holds that record, with the same layouts and verdicts and
+the record check passing (R34 and E34).
 
 - The emittance servo takes the class, its amplitude, enable, step, target
   and limits in the clock of a turn's close. The class amplitudes are
@@ -24,9 +26,9 @@ R33 and E33; *Runs*, *The servo's trims at the turn boundary*).
 - The locked bench case ``corner_cases`` expects the servo's take before
   the repair and fails on the base. It stands in ``signoff/pending`` with
   the coverage, mutants and gate simulation checks, which stop on it, so
-  the base gives SIGNOFF OPEN (R33, 25 passed). The ECO revision takes its
-  cases from the model and gives SIGNOFF PASS (E33, 30 passed). Every own
-  check and both ECO proof steps pass.
+  the base gives SIGNOFF OPEN (R33, 25 passed; R34, 26 passed). The ECO
+  revision takes its cases from the model and gives SIGNOFF PASS (E33, 30
+  passed; E34, 31 passed). Every own check and both ECO proof steps pass.
 - The clock tree step removes a gate's root buffer up to eight loads (four
   before) and keeps no stage at the last east tap. Mean insertion at ss is
   3.32 ns (3.27), spread 0.34 ns (0.57), clock network 6.74 mW (6.84),

@@ -279,3 +279,25 @@ and most of the rest in larger buffers and gates (``buf_6``, ``buf_12``,
 stage sized them, and why, was not traced. Not run on R33 and E33: ``signoff run --release``, which
 accepts no open item and so cannot pass the base while the locked case
 fails.
+
+R34 and E34: the same at the record's commit
+--------------------------------------------
+
+``make signoff THREADS=8`` from a clean checkout of ae76db5, which holds
+R33's record, with an empty build and home folder and the locked limits
+beside it (81 minutes). Both final DEFs are R33's and E33's byte for byte.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF OPEN cocoa_exc (not signed off): 26 passed; open: bench, coverage, mutants, gatesim;
+     not applicable: frozen, rebuilt, levels, faults
+   signoff: own checks check-floorplan scan-sim xcheck measure pins-check extra-bench, status 0
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS cocoa_exc_eco: 31 passed; not applicable: rebuilt, levels, faults
+   eco-own-checks: ... eco-extra-bench, status 0
+   eco-signoff: status 0
+   signoff: base and ECO revisions, status 0
+
+CI (``.ci/run`` in a clean clone with an empty home folder) passed at
+ae76db5 in 5 minutes.
