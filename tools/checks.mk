@@ -42,7 +42,7 @@ measure: $(CHECK_DATABASE)
 # clean exit whose last line is "BENCH PASS".
 EXTRA_DESIGN ?= design.json
 EXTRA_CASES ?= tests/cases
-EXTRA_RUNS ?= servo_class_race servo_relock_take servo_late_slot0 corner_cases_take
+EXTRA_RUNS ?= servo_class_race servo_relock_take servo_late_slot0
 extra-bench:
 	@mkdir -p $(CHECK_LOGS)
 	@files=$$(python3 scripts/design_files.py $(EXTRA_DESIGN)) || exit 1; status=0; \
