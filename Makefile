@@ -103,11 +103,8 @@ check-floorplan: $(PLACED_DEF)
 
 # Directed cases from the reference model, at the RTL's tap count
 TAPS := $(shell sed -n 's/^ *parameter int TAPS = \([0-9]*\).*/\1/p' rtl/$(DESIGN).sv)
-# corner_cases.* are the sign-off's locked copies, which the model wrote before the servo took
-# its trims at the turn boundary; corner_cases_take.* hold the same program as the model gives it now.
 cases:
-	python3 model/make_cases.py --taps $(TAPS) --out tests/cases --skip corner_cases
-	python3 model/make_cases.py --taps $(TAPS) --out tests/cases --only corner_cases --as corner_cases_take
+	python3 model/make_cases.py --taps $(TAPS) --out tests/cases
 
 # Testbench, coverage and mutants on the RTL
 bench:

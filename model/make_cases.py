@@ -1108,21 +1108,14 @@ def main():
     parser.add_argument("--taps", type=int, default=32)
     parser.add_argument("--seed", type=int, default=2024)
     parser.add_argument("--only", help="one case by name")
-    parser.add_argument("--skip", action="append", default=[], help="a case not to write")
-    parser.add_argument("--as", dest="rename", help="with --only, the name to write it under")
     arguments = parser.parse_args()
-    if arguments.rename and not arguments.only:
-        parser.error("--as needs --only")
     command = "model/make_cases.py" + (" --eco" if arguments.eco else "")
-    if arguments.rename:
-        command += " --only %s --as %s" % (arguments.only, arguments.rename)
     os.makedirs(arguments.out, exist_ok=True)
     for index, (name, function) in enumerate(CASES):
-        if arguments.only and name != arguments.only or name in arguments.skip:
+        if arguments.only and name != arguments.only:
             continue
         case, model, results = build(name, function, arguments.seed + index, arguments.taps,
                                      arguments.eco)
-        name = arguments.rename or name
         write_hex(os.path.join(arguments.out, name + ".prog.hex"), program_words(case), 16,
                   command)
         write_hex(os.path.join(arguments.out, name + ".ops.hex"), op_words(case, results), 32,

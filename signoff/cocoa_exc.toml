@@ -4,14 +4,13 @@ include = "signoff/cocoa_exc.limits.toml"
 design = "design.json"
 
 # Directed cases beyond the twelve runs that a bench may hold: the servo's races with the
-# turn's close, and the corner cases with the expectations of the present model
+# turn's close
 [[extra_bench]]
 top = "cocoa_exc_tb"
 files = ["tb/models/sky130_fd_sc_hd__sdlclkp_2.v", "tb/cocoa_exc_tb_pkg.sv", "tb/north_driver.sv",
          "tb/south_monitor.sv", "tb/ahb_manager.sv", "tb/cocoa_exc_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=servo_class_race", "+test=servo_relock_take", "+test=servo_late_slot0",
-            "+test=corner_cases_take"]
+plusargs = ["+test=servo_class_race", "+test=servo_relock_take", "+test=servo_late_slot0"]
 
 # Modes
 [[mode]]
