@@ -532,18 +532,15 @@ Sign-off
      - Project checks
      - Equivalence
    * - Base
-     - SIGNOFF OPEN (R33 with --record, 25 passed; R34 at ae76db5, 26
-       passed): the locked bench case ``corner_cases``, which expects the
-       servo's take before its repair, fails, and coverage, mutants and gate
-       simulation stop on it; every other check passed
+     - SIGNOFF PASS (R35 with --record, 29 passed)
      - Every own check passed (floorplan, scan shift of all eight chains,
-       power-up, measure, pin order, the extra bench's runs), runs R33 and R34
+       power-up, measure, pin order, the extra bench's runs), run R35
      - The sign-off command's equiv and rtl checks; the placed netlist
        proved against the RTL in CI
    * - ECO
-     - SIGNOFF PASS (E33 with --record, 30 passed; E34 at ae76db5, 31 passed)
+     - SIGNOFF PASS (E35 with --record, 30 passed)
      - Every own check passed (instance count 243 added and 0 moved,
        macros, floorplan, pin order, scan shift, power-up, measure, the
-       extra bench's runs), runs E33 and E34
+       extra bench's runs), run E35
      - The sign-off command's equiv check; the patched RTL proved against
-       the ECO's synthesis, and that against the final netlist, runs E33 and E34
+       the ECO's synthesis, and that against the final netlist, run E35

@@ -6,10 +6,10 @@ Since release 1.3
 
 These changes are on the main line after release 1.3 and are not yet a
 release. Both revisions are laid out again and signed off from commit
-add3aa2 with ``make signoff`` and ``--record`` from a clean checkout (runs
-R33 and E33; *Runs*, *The servo's trims at the turn boundary*), and again
-at ae76db5, which holds that record, with the same layouts and verdicts and
-the record check passing (R34 and E34).
+6aa3f17 with ``make signoff`` and ``--record`` from a clean checkout (runs
+R35 and E35; *Runs*, *The servo's trims at the turn boundary*): SIGNOFF
+PASS on both, with every own check and both ECO proof steps. The layouts
+are those of runs R33 and E33 byte for byte.
 
 - The emittance servo takes the class, its amplitude, enable, step, target
   and limits in the clock of a turn's close. The class amplitudes are
@@ -19,16 +19,12 @@ the record check passing (R34 and E34).
   ``SERVO_AMPLITUDE`` and ``STATUS.servo_pending`` now change one bunch
   clock after the boundary, where they changed 13 clocks after it
   (*Cocoa-EXC interface*, *Where requests meet*).
-- Three new bench runs check the three faults that this repairs, and
-  ``corner_cases_take`` repeats the corner cases with the present
-  expectations. They are the sign-off configuration's extra bench, since
-  the bench holds twelve runs at most.
-- The locked bench case ``corner_cases`` expects the servo's take before
-  the repair and fails on the base. It stands in ``signoff/pending`` with
-  the coverage, mutants and gate simulation checks, which stop on it, so
-  the base gives SIGNOFF OPEN (R33, 25 passed; R34, 26 passed). The ECO
-  revision takes its cases from the model and gives SIGNOFF PASS (E33, 30
-  passed; E34, 31 passed). Every own check and both ECO proof steps pass.
+- Three new bench runs check the three faults that this repairs. They are
+  the sign-off configuration's extra bench, since the bench holds twelve
+  runs at most.
+- The locked bench case ``corner_cases`` checks turn 15's early close with
+  the present take: the trim of the turn that the marker closes, four
+  slots after the boundary, waits for the next boundary.
 - The clock tree step removes a gate's root buffer up to eight loads (four
   before) and keeps no stage at the last east tap. Mean insertion at ss is
   3.32 ns (3.27), spread 0.34 ns (0.57), clock network 6.74 mW (6.84),

@@ -631,9 +631,29 @@ area the standard-cell area without macros.
      - 0
      - 243 added, 0 moved, 89 removed
      - 553,958
+   * - R35 base, ``make signoff --record`` from a clean checkout, the locked corner_cases with the present take
+     - 6aa3f17
+     - GDS, final DEF R33's byte for byte, sign-off PASS (29 passed), own checks PASS
+     - 1.29
+     - 0.00
+     - 0.090
+     - 0
+     - 0
+     - 39,143
+     - 551,921
+   * - E35 ECO revision on R35, the same ``make signoff``
+     - 6aa3f17
+     - GDS of the ECO, final DEF E33's byte for byte, sign-off PASS (30 passed), own checks and both proof steps PASS
+     - 0.53
+     - 0.00
+     - 0.083
+     - 0
+     - 0
+     - 243 added, 0 moved, 89 removed
+     - 553,958
 Records: *Trial netlist* (T1 to T3), *First routed pass* (R1 layout), *First whole sign-off* (R1 and R2),
 *Closing the layout misses* (R3 and R4), *ECO on the routed base* (E1 and E2), *Sign-off from a clean
 checkout* (R5 to R7), *Re-planning the ECO's loop* (E3 to E8) and *Headroom for the ECO in the base*
 (E10 to E15, R11 to R13), *Power at the SRAM clocks* (R14 to R25, E16 to E25) and *The bunch clock as a
 designed trunk* (C1 to C9, K1 to K43, R26 to R28, E28) and *The servo's trims at the
-turn boundary* (S1 to S9, R32 to R34, E33, E34). R8 to R10, E8 and E9 are summed up in *Release notes*.
+turn boundary* (S1 to S9, R32 to R35, E33 to E35). R8 to R10, E8 and E9 are summed up in *Release notes*.

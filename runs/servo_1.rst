@@ -301,3 +301,42 @@ beside it (81 minutes). Both final DEFs are R33's and E33's byte for byte.
 
 CI (``.ci/run`` in a clean clone with an empty home folder) passed at
 ae76db5 in 5 minutes.
+
+R35 and E35: the locked corner cases with the present take
+-----------------------------------------------------------
+
+The lock's copies of ``corner_cases.ops.hex`` and ``corner_cases.kick.hex``
+now hold the expectations that the model writes for the repaired design:
+the ``STATUS`` read that starts at slot 59104 expects ``servo_pending`` at
+1, the ``SERVO_AMPLITUDE`` read at slot 62652 expects 0x5A00 (0x5900
+before), and 190 kick records follow that trim. Copied unchanged, they
+equal what ``make cases`` writes byte for byte, header line included, so
+``corner_cases_take`` and its place in the base's extra bench and in ``make
+extra-bench`` were taken out, with the five pending rows of the locked run.
+A partial sign-off of lock, design and bench on the working tree passed
+every bench item (all twelve runs) before the commit.
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of
+6aa3f17, with an empty build folder and the locked limits beside it (77
+minutes). No RTL, constraint or flow file changed, and both final DEFs are
+R33's and E33's byte for byte; the record that the run writes equals R33's
+and E33's, so ``runs/signoff.csv`` is unchanged.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed   (lines 99.095%, 876 of 884; branches 98.24%, 335 of 341)
+   PASS  mutants      2 of 2 items passed   (all 29 of 30; control 19 of 20; survivors 3 and 94)
+   PASS  gatesim      24 of 24 items passed
+   SIGNOFF PASS cocoa_exc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   signoff: own checks check-floorplan scan-sim xcheck measure pins-check extra-bench, status 0
+   SIGNOFF PASS cocoa_exc_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   eco-own-checks: eco-count eco-check-macros eco-check-floorplan eco-pins-check eco-scan-sim eco-xcheck eco-measure eco-extra-bench, status 0
+   eco-signoff: status 0
+   signoff: base and ECO revisions, status 0
+
+The ECO revision's coverage (lines 99.11%, branches 98.25%) and mutants
+(29 of 30, 19 of 20, the same two survivors) are E33's. Both proof steps
+gave EQUIVALENT. Not run: ``signoff run --release``. CI (``.ci/run`` in a
+clean clone with an empty home folder) passed on the same tree, at a
+commit that differs from 6aa3f17 only in its message, in 8 minutes.
